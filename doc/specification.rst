@@ -1,0 +1,365 @@
+Pewter-VD specification
+=======================
+
+Pewter-VD is the cascaded two-stage Viterbi detector of a hard-disk read
+channel. It takes two equalized 8-bit samples per cycle from the front end,
+returns early decisions and loop errors to the front end within 8 valid
+cycles, and delivers final decisions to the sync-mark and ECC block. It is a
+flat ASAP7 hard macro, top module ``pewter_vd``, with six ``fakeram7_256x32``
+macros, a 850 MHz core clock ``clk`` and a 425 MHz register clock ``aclk``.
+The ports and registers are specified in the interface document. This
+document describes the design as built.
+
+Best-state selection and path-metric normalization follow "Low-Power
+Adaptive Viterbi Decoder with Section Error Identification" (sections 4.4 and
+4.2). Its noise-section gating is not used.
+
+Units
+-----
+
+============================  ===================  =============================================================
+unit                          module               function
+============================  ===================  =============================================================
+input                         ``vd_input``         sample, valid and reset port registers, valid copies, reset tree
+preliminary detector          ``vd_prelim``        4-state radix-4 trellis, register-exchange survivors, best state
+loop-error unit               ``vd_loop_error``    timing, gain and baseline errors
+delay line                    ``vd_delay_line``    samples with their early decisions, delayed by ``DELAY``
+core configuration            ``vd_core_config``   clk-domain copies of coefficients, ideal-value tables
+noise-predictive filter bank  ``vd_np_filter``     noise estimates, one 3-tap predictor per pattern class
+final branch metrics          ``vd_branch_metric`` 64 radix-4 metrics
+final ACS                     ``vd_acs``           16 states, radix 4, 9-bit modulo metrics, 10-bit compare
+traceback                     ``vd_traceback``     four-bank traceback, output reversal, ``fd_`` port
+register file                 ``vd_regs``          AXI4-Lite slave and configuration registers (``aclk``)
+wrappers                      ``vd_sram``          ``fakeram7_256x32`` with repeat-read on invalid cycles
+\                             ``vd_clock_gate``    ASAP7 integrated clock gate, ``scan_en`` on the test enable
+\                             ``vd_gated_reg``     up to 32 flip-flops behind one clock gate
+============================  ===================  =============================================================
+
+The sizing parameter ``NUM_CLASSES`` (P) is the number of noise-predictor
+pattern classes. It can be 4, 8 or 16 and sets the filter bank and the
+coefficient registers. The value chosen for the macro and the cell counts
+behind it are recorded in the run records.
+
+Steps and pipeline
+------------------
+
+The sample port registers and the valid port registers load in every
+``clk`` cycle. Every other register of the ``clk`` domain that holds data of
+a sample pair (pipeline registers, path metrics, survivors, memory pointers)
+advances only in a cycle in which the registered valid is high. Such a cycle
+is a *step*. After the core reset ends, steps are numbered 0, 1, 2 and so on,
+and pair *t* is the pair held in the sample port register in step *t*. It was
+presented at the ``fe_`` pins with ``fe_valid`` high in the cycle before.
+
+A register of stage *k* holds data of pair *t* in step *t* + *k*. All
+latencies in this document are counted in steps. The stages are:
+
+=====  ===========================================  =================================
+stage  register                                     unit
+=====  ===========================================  =================================
+0      sample port register                         input
+1      preliminary errors (clamped, 16)             preliminary detector
+2      preliminary radix-4 metrics (16)             preliminary detector
+3      preliminary path metrics and survivors       preliminary detector
+7      ``pd_decision``, aligned samples             preliminary detector
+8      loop-error products                          loop-error unit
+9      ``le_timing``, ``le_gain``, ``le_baseline``  loop-error unit
+D+8    delay-line output                            delay line
+D+9    noise estimates                              filter bank
+D+10   predictor products                           filter bank
+D+11   filter outputs ``z`` per class               filter bank
+D+12   final errors (clamped, 64)                   final branch metrics
+D+13   final radix-4 metrics (64)                   final branch metrics
+D+14   final path metrics, decision word            final ACS
+D+1040 ``fd_data``                                  traceback
+=====  ===========================================  =================================
+
+D is the delay in steps taken from the ``DELAY`` register (see Delay line).
+
+Number formats
+--------------
+
+Samples, target taps and predictor coefficients are 8-bit two's complement.
+A decided bit *a* enters a target as A(*a*) = 2\ *a* − 1, so bit 1 is +1 and
+bit 0 is −1. Every shift to the right is arithmetic and rounds toward minus
+infinity. sat\ *n*\ (*v*) clamps *v* to the range of an *n*-bit two's
+complement number.
+
+A one-step metric is m(*e*) = min(⌊*e*\ :sup:`2` / 64⌋, 127), where *e* is a
+sample or filter output minus an ideal value. The shift of 6 is fixed for
+both detectors. A radix-4 branch metric is the sum of two one-step metrics,
+saturated to 127. Because the sum saturates, each one-step metric can be
+saturated first, and because 91\ :sup:`2` / 64 ≥ 128, the hardware clamps
+\|\ *e*\ \| to 91 and squares a 7-bit magnitude. The result is identical.
+
+Preliminary detector
+--------------------
+
+The preliminary target has three taps *p*\ :sub:`0`, *p*\ :sub:`1`,
+*p*\ :sub:`2`. The ideal value of a sample whose bit is *a*\ :sub:`k` is
+
+  y(*a*\ :sub:`k`, *a*\ :sub:`k−1`, *a*\ :sub:`k−2`) = *p*\ :sub:`0` A(*a*\ :sub:`k`) + *p*\ :sub:`1` A(*a*\ :sub:`k−1`) + *p*\ :sub:`2` A(*a*\ :sub:`k−2`)
+
+which needs 10 bits. The eight values form the preliminary ideal table,
+indexed by {*a*\ :sub:`k`, *a*\ :sub:`k−1`, *a*\ :sub:`k−2`} with
+*a*\ :sub:`k` as the most significant bit.
+
+The trellis has four states. A state is {*a*\ :sub:`k−1`, *a*\ :sub:`k−2`},
+the newer bit in bit 1. A step takes the pair's samples *x*\ :sub:`0`
+(earlier) and *x*\ :sub:`1` with new bits *n*\ :sub:`0` and *n*\ :sub:`1`,
+and moves from state {*b*\ :sub:`1`, *b*\ :sub:`0`} to state {*n*\ :sub:`1`,
+*n*\ :sub:`0`}. Every state can reach every state, so each new state has
+four predecessors, indexed by their state number. The branch metric is
+
+  m(*x*\ :sub:`0` − y(*n*\ :sub:`0`, *b*\ :sub:`1`, *b*\ :sub:`0`)) + m(*x*\ :sub:`1` − y(*n*\ :sub:`1`, *n*\ :sub:`0`, *b*\ :sub:`1`)), saturated to 127.
+
+Stage 1 holds the 16 clamped error magnitudes (8 patterns, 2 samples). Stage
+2 holds the 16 radix-4 metrics. In the step in which stage 2 holds pair *t*,
+the add-compare-select updates the four 9-bit path metrics. A candidate is a
+predecessor's path metric plus its branch metric, modulo 512. The stored
+metrics spread by at most 127 (one step merges every path) and candidates by
+at most 254, so candidate *i* beats candidate *j* when the 9-bit difference
+of the two candidates, read as a signed number, is negative, and on a tie the
+lower predecessor index wins. The winner among four is the candidate that
+beats or ties every other, ties going to the lowest index.
+
+Each state keeps an 8-bit register-exchange survivor, four pairs deep. The
+new survivor of state *s* is the winning predecessor's survivor shifted left
+by two bits with {*n*\ :sub:`1`, *n*\ :sub:`0`} (that is *s*) in bits 1:0.
+Bits 7:6 hold the oldest pair, so in step *t* + 6 the survivors hold pair
+*t* there. In that step a compare tree over the four path metrics finds the
+best state (section 4.4 of the thesis): two compares of neighbouring states,
+then one compare of the winners, each by the sign of the 9-bit difference,
+ties to the lower state. Bits 7:6 of its survivor are loaded into
+``pd_decision`` at the end of the step, bit 0 for *x*\ :sub:`0` and bit 1
+for *x*\ :sub:`1`. The early-decision latency is therefore the sample port
+register (1), two metric stages, four survivor pairs and the output register
+(1), which is 8.
+
+Path metrics and survivors reset to 0 and change only in steps in which stage
+2 holds pair 0 or later. Stages 1 and 2 hold 0 until they receive pair 0. The
+samples of each pair are also delayed in registers to stage 7, where they
+meet their decisions.
+
+Loop-error unit
+---------------
+
+In step *t* + 7 ``pd_decision`` holds the decisions *a*\ :sub:`0`,
+*a*\ :sub:`1` of pair *t* and the aligned samples *x*\ :sub:`0`,
+*x*\ :sub:`1`. With the decisions of pair *t* − 1, the unit forms the ideal
+values and errors
+
+  ŷ\ :sub:`0` = y(*a*\ :sub:`0`, *a*\ :sub:`−1`, *a*\ :sub:`−2`), ŷ\ :sub:`1` = y(*a*\ :sub:`1`, *a*\ :sub:`0`, *a*\ :sub:`−1`), *e*\ :sub:`i` = *x*\ :sub:`i` − ŷ\ :sub:`i`
+
+where *a*\ :sub:`−1` and *a*\ :sub:`−2` are bits 1 and 0 of the previous
+pair's decisions. With *x*\ :sub:`−1` and ŷ\ :sub:`−1`, the previous pair's
+second sample and its ideal value as formed in that pair's step, the errors are
+
+==============  ===========================================================================================================
+output          value
+==============  ===========================================================================================================
+``le_baseline`` sat8((*e*\ :sub:`0` + *e*\ :sub:`1`) >> 1)
+``le_gain``     sat8((sgn(ŷ\ :sub:`0`) *e*\ :sub:`0` + sgn(ŷ\ :sub:`1`) *e*\ :sub:`1`) >> 1)
+``le_timing``   sat8((*x*\ :sub:`0` ŷ\ :sub:`−1` − *x*\ :sub:`−1` ŷ\ :sub:`0` + *x*\ :sub:`1` ŷ\ :sub:`0` − *x*\ :sub:`0` ŷ\ :sub:`1`) >> 7)
+==============  ===========================================================================================================
+
+sgn is +1, 0 or −1. Every error is the sample minus its ideal value, so a
+positive ``le_baseline`` means the samples sit too high, a positive
+``le_gain`` means they are too large, and a positive ``le_timing`` (the
+Mueller and Müller detector summed over the pair) means the sampling phase is
+late. The front end subtracts each error in its loop. All three use the
+preliminary target and the sum of the pair's two samples, halved for gain and
+baseline. For pair 0, *x*\ :sub:`−1` and ŷ\ :sub:`−1` are 0 and the earlier
+decisions are 0 (the value −1).
+
+Stage 8 holds the ideal values, the errors and the four products, and stage
+9 is the ``le_`` port registers. Loop errors therefore follow the early
+decisions by 2 steps, 10 in all.
+
+Delay line
+----------
+
+An entry is a sample pair (16 bits) with its two early decisions (2 bits).
+The entry of pair *t* is formed in step *t* + 7 and leaves the delay-line
+output register in step *t* + 8 + D. Two ``fakeram7_256x32`` macros form one
+256 by 64 memory, each address holding two consecutive entries, one in each
+macro, with the other 14 bits of each word written as zero. Both macros are
+written in odd steps (an entry held from the even step and the current one)
+and read in even steps, so the capacity is 512 entries and no macro is read
+and written in one step. The output side keeps the two entries of a read in
+registers and presents them in order, with a one-entry shift when D is odd.
+
+D is taken from the ``DELAY`` register at the clk edge at which the core
+reset ends, clamped to the range 8 to 512. A write to ``DELAY`` during
+traffic has no effect until the next ``rst_n``.
+
+Core configuration
+------------------
+
+The register file runs on ``aclk``. ``vd_core_config`` loads, in every
+``clk`` cycle and without the valid enable, the preliminary ideal table
+(8 entries, 10 bits), the final ideal table (32 entries, 11 bits) and a copy
+of every predictor coefficient. A register written at ``aclk`` edge U
+therefore reaches the core at the next ``clk`` edge, and a stage register
+that loads at a ``clk`` edge E uses the new value when E ≥ U + 2, counted in
+``clk`` edges. A step whose pair was sampled at edge *e* loads its stage
+registers at edge *e* + 1, so it uses the new value when *e* ≥ U + 1.
+
+========================  ================================  ===================
+value                     used when loading stage           for pair *t*, step
+========================  ================================  ===================
+preliminary ideal table   1 (preliminary errors)            *t*
+preliminary ideal table   8 (loop errors)                   *t* + 7
+final ideal table         D+9 (noise estimates)             *t* + D + 8
+predictor coefficients    D+10 (predictor products)         *t* + D + 9
+final ideal table         D+12 (final errors)               *t* + D + 11
+========================  ================================  ===================
+
+Paths from the ``aclk`` registers into these ``clk`` registers are ordinary
+synchronous paths with one ``clk`` period.
+
+Noise-predictive filter bank
+----------------------------
+
+The final target has five taps *f*\ :sub:`0` to *f*\ :sub:`4`. The final
+ideal table holds, for each 5-bit pattern {*a*\ :sub:`k`, …,
+*a*\ :sub:`k−4`} (newest bit most significant),
+Σ *f*\ :sub:`j` A(*a*\ :sub:`k−j`), in 11 bits.
+
+The noise estimate of a sample is *n*\ :sub:`k` = sat8(*x*\ :sub:`k` −
+ideal(*a*\ :sub:`k` … *a*\ :sub:`k−4`)), using the early decisions carried
+by the delay line. A pattern class is the newest log2(P) bits of a pattern,
+{*a*\ :sub:`k`, …}, newest most significant. Class *c* has coefficients
+*c*\ :sub:`c,1`, *c*\ :sub:`c,2`, *c*\ :sub:`c,3` in Q1.7, and its filter
+output for sample *k* is
+
+  z\ :sub:`c,k` = *x*\ :sub:`k` − ((*c*\ :sub:`c,1` *n*\ :sub:`k−1` + *c*\ :sub:`c,2` *n*\ :sub:`k−2` + *c*\ :sub:`c,3` *n*\ :sub:`k−3`) >> 7)
+
+which always fits 10 bits (−512 to 508). Each pair gives two outputs per
+class. For the first sample the history is *n*\ :sub:`1` and *n*\ :sub:`0`
+of the previous pair and *n*\ :sub:`1` of the pair before it; for the second
+it is *n*\ :sub:`0` of this pair and both estimates of the previous pair.
+
+Stage D+9 holds the two noise estimates and samples, stage D+10 the 6 P
+products, and stage D+11 the 2 P outputs. For pair 0, the earlier noise
+estimates are 0 and the earlier decisions are 0 (the value −1).
+
+Final branch metrics and ACS
+----------------------------
+
+A final state is {*a*\ :sub:`k−1`, *a*\ :sub:`k−2`, *a*\ :sub:`k−3`,
+*a*\ :sub:`k−4`}, newest in bit 3. A step with new bits *n*\ :sub:`0`,
+*n*\ :sub:`1` moves from {*b*\ :sub:`3`, *b*\ :sub:`2`, *b*\ :sub:`1`,
+*b*\ :sub:`0`} to {*n*\ :sub:`1`, *n*\ :sub:`0`, *b*\ :sub:`3`,
+*b*\ :sub:`2`}. The four predecessors of a state differ in {*b*\ :sub:`1`,
+*b*\ :sub:`0`}, which is the predecessor index. The first half-step pattern
+is {*n*\ :sub:`0`, *b*\ :sub:`3`, *b*\ :sub:`2`, *b*\ :sub:`1`,
+*b*\ :sub:`0`} on the first sample, and the second {*n*\ :sub:`1`,
+*n*\ :sub:`0`, *b*\ :sub:`3`, *b*\ :sub:`2`, *b*\ :sub:`1`} on the second.
+Each of the 32 patterns of a half-step takes z of its class for that sample,
+subtracts the pattern's final ideal value and clamps, so 64 errors feed 64
+squarers (stage D+12). The branch metric of a transition is the sum of its
+two one-step metrics saturated to 127 (stage D+13). Metric ``bm[4 s + i]``
+belongs to new state *s* and predecessor index *i*.
+
+The final path metrics are 9 bits, modulo 512, and reset to 0. They spread by
+at most 254, since two steps merge every path, so candidates spread by up to
+381 and a 9-bit compare would wrap. Candidate *i* beats candidate *j* when the
+10-bit sum of the sign-extended 9-bit modulo difference of their path metrics
+and the difference of their branch metrics is negative. Ties go to the lower
+predecessor index, and the winner among four is the candidate that beats or
+ties every other. The new path metric is the winner's path metric plus its
+branch metric, modulo 512. The decision word holds the winning predecessor
+index of state *s* in bits 2\ *s* + 1:2\ *s* and is registered before it is
+written to the traceback banks.
+
+Traceback
+---------
+
+The decision word of pair *j* is written to bank (*j* div 256) mod 4 at
+address *j* mod 256. Period *n* is the 256 steps in which the decision word
+register holds pairs 256\ *n* to 256\ *n* + 255, and its step *i* is *j* mod
+256. All three pointers count periods at that stage, so every access of one
+step goes to a different bank. In step *i* of period *n*:
+
+- bank *n* mod 4 is written at address *i*;
+- bank (*n* − 1) mod 4 is read at address 255 − *i* (merge);
+- bank (*n* − 3) mod 4 is read at address 255 − *i* (decode).
+
+Read data arrives in the next step. A traceback step from state *s* with
+decision word *w* outputs bits 3:2 of *s* as the pair's decisions (bit 2 for
+the first sample) and moves to {*s*\ [1:0], *w*\ [2\ *s* + 1:2\ *s*]}. The merge
+starts each period from state 0, so after its 256th data step (step 0 of
+period *n* + 1) it holds the state after the last pair of period *n* − 2.
+The decode of period *n* + 1 starts from that state at its first data step
+(step 1), and emits the pairs of period *n* − 2 from last to first in steps
+1 to 255 of period *n* + 1 and step 0 of period *n* + 2.
+
+The reversal buffer is 256 entries of 2 bits in registers. At data step
+*k* (1 to 256) of a decode, one address is read and then written with the
+decoded pair. The address runs up (*k* − 1) in one decode and down
+(256 − *k*) in the next, so each read returns the previous decode's pairs
+first to last. The read pair is loaded into ``fd_data`` at the end of the
+step. Pair *j* therefore leaves in step *j* mod 256 + 2 of period
+(*j* div 256) + 4, 1026 steps after its decision word, which is step
+*j* + D + 1040.
+
+Fill and start-up
+-----------------
+
+Memory contents are unknown after reset. Every stage after the delay-line
+output is held at its reset value until pair 0 reaches its input, so a stage
+never loads data from an entry written before the reset. The delay line
+counts steps from the end of the core reset and marks its output live in
+step D + 8, when it holds pair 0. Each later stage has a live flag in the
+ungated valid pipeline, set when its input stage is live, and its registers
+hold their reset values until then. The final path metrics change first in
+step D + 13, with the metrics of pair 0.
+
+Period 0 of the traceback begins in step D + 14, when the decision word of
+pair 0 is registered. Merge reads start in period 1 and decode in period 3,
+so no word read from an unwritten bank reaches the reversal buffer, and
+``fd_valid`` first rises with pair 0 in step D + 1040.
+
+``pd_valid`` first rises with pair 0 (step 7) and ``le_valid`` with its loop
+errors (step 9). Before those, the survivors, the loop-error history and the
+port registers hold 0.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.176 ns) drives every unit but the register file. ``aclk``
+(2.352 ns) is divided from the same source, edge-aligned at exactly 2:1, and
+drives the register file. Paths between them are synchronous.
+
+Each domain's reset is active low, synchronous and registered at its port.
+Two more register levels (``reset_tree``) carry it to the units, so a unit's
+registers see a reset 3 edges after it is sampled. The registers that a
+port's partner sees are cleared by the reset port register itself, one edge
+after the reset is sampled low. These are ``pd_valid``, ``le_valid``,
+``fd_valid``, ``pd_decision``, ``le_*``, ``fd_data`` and the AXI ready and
+valid outputs. No port accepts a transfer until the tree behind it is
+released. The minimum reset pulse is 4 cycles of the domain's clock.
+
+Clock gating
+------------
+
+``vd_gated_reg`` puts up to 32 flip-flops behind one ``vd_clock_gate``. The
+gate enable is the unit's valid copy or its reset (a group with a
+synchronous reset needs clock edges to load it), and the test enable is
+``scan_en``. No gate drives another gate. Port registers, the valid and
+reset registers, live flags, step counters and output valid flags are not
+gated. The configuration copies load in every cycle and are not gated.
+
+``fe_valid`` is registered in ten copies, each a port register placed by
+the pin and driving at most about 32 gate enables. Synthesis keeps the
+copies and the reset-tree registers apart.
+
+Scan
+----
+
+Every flip-flop is replaced by an ASAP7 scan flip-flop after synthesis. Eight
+chains are stitched by placement, seven on ``clk`` and one on ``aclk``.
+``scan_in`` and ``scan_out`` are in the RTL, with ``scan_out`` tied low until
+stitching. In the ``shift`` mode the macros' chip enable is held low by
+``scan_en``.

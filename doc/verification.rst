@@ -1,0 +1,70 @@
+Pewter-VD verification
+======================
+
+The reference model in ``model/`` is bit-exact to the specification. It
+writes, for each case in ``tests/cases/``, the stimulus and every expected
+output with the cycle in which it is seen. The self-checking testbench
+``tb/pewter_vd_tb.sv`` drives the stimulus, answers the AXI port as a
+master, and compares every output in every cycle.
+
+Case files
+----------
+
+Each case is a folder ``tests/cases/NAME/`` of ``$readmemh`` files. Cycle
+numbers follow the interface document: cycle *c* begins at ``clk`` edge *c*,
+the first edge of the run is edge 0, and ``aclk`` rises at even edges.
+
+=============  =====  ====================================================================================
+file           bits   one line per
+=============  =====  ====================================================================================
+``meta.hex``   32     line 0: cycles, 1: AXI operations, 2: ``pd`` outputs, 3: ``le`` outputs, 4: ``fd``
+                      outputs, 5: 1 when the run measures throughput
+``drive.hex``  32     cycle *c*, driven in cycle *c*: bit 31 ``rst_n``, bit 30 ``aresetn``, bit 29
+                      ``fe_valid``, bits 15:8 ``fe_sample1``, bits 7:0 ``fe_sample0``
+``axi.hex``    96     operation: bits 95:64 issue cycle (even), 63:60 kind (1 write, 2 read), 59:56
+                      ``wstrb``, 55:48 address, 47:46 expected response, 45:40 cycles of ``aclk`` from
+                      the response's valid to the master's ready, 39:32 flags (bit 0: the operation is
+                      cut by ``aresetn`` and has no response), 31:0 write data or expected read data
+``pd.hex``     64     output: bits 63:32 cycle in which ``pd_valid`` is seen, 1:0 ``pd_decision``
+``le.hex``     64     output: bits 63:32 cycle, 23:16 ``le_timing``, 15:8 ``le_gain``, 7:0 ``le_baseline``
+``fd.hex``     64     output: bits 63:32 cycle, 1:0 ``fd_data``
+=============  =====  ====================================================================================
+
+The master raises an operation's valids in its issue cycle and holds them
+until they transfer. Writes raise ``awvalid`` and ``wvalid`` together.
+Operations are issued in order, never before the previous operation of the
+same kind has completed, and the model places them so that they never wait.
+
+Runs
+----
+
+================  ===============================================================================
+run               what it shows
+================  ===============================================================================
+``workload``      sustained traffic, every cycle valid, noisy data; prints ``FIGURE throughput_gbps``
+``stalls``        valid dropped on random cycles at up to one in eight, single drops and bursts
+``reset_core``    ``rst_n`` alone in mid-traffic, a pair in the first accepted cycle after release
+``reset_axi``     ``aresetn`` alone with a write response pending, a write in the first cycle after
+                  release, the detector running throughout
+``reset_pulse``   minimum pulses of 4 cycles on both resets
+``config``        target and coefficient writes during traffic, byte strobes, unmapped addresses,
+                  a read and a write of one register at the same edge
+``delay_min``     ``DELAY`` 8
+``delay_max``     ``DELAY`` 512
+``ties``          samples on the decision boundaries, so that every compare ties
+``saturated``     samples at −128 and 127
+``dr1``           the reset final target with noise-free data, where a 9-bit compare mis-selects
+================  ===============================================================================
+
+Every run checks all outputs and prints ``FIGURE early_latency_cycles``,
+measured at the pins as the index of the last pair sampled before the edge
+that loads ``pd_decision``, minus the pair's own index, plus 2.
+``throughput_gbps`` is two bits for each ``fd_valid`` over the cycles from
+the first to the last ``fd_valid``, in ns.
+
+Checks in the RTL
+-----------------
+
+``vd_sram`` asserts that no macro is asked to read and write in one step, so
+that the traceback banks and the delay line keep the single-port schedule of
+the specification.
