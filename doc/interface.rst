@@ -154,7 +154,8 @@ the slave is live and no read is in progress. ``s_axi_arready`` rises at
 and at *r* + 3 ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_rvalid`` are
 loaded. The data is the register's value in the cycle before *r* + 3.
 ``s_axi_rvalid`` falls at the first edge at which ``s_axi_rready`` is high,
-and ``s_axi_rdata`` holds until the next read.
+and ``s_axi_rdata`` holds until the next read. ``s_axi_bresp`` and
+``s_axi_rresp`` also hold their last value between responses.
 
 A read and a write of the same register. A read whose data is loaded at the
 same edge as the write's update returns the old value. A read loaded later

@@ -172,8 +172,9 @@ preliminary target and the sum of the pair's two samples, halved for gain and
 baseline. For pair 0, *x*\ :sub:`−1` and ŷ\ :sub:`−1` are 0 and the earlier
 decisions are 0 (the value −1).
 
-Stage 8 holds the ideal values, the errors and the four products, and stage
-9 is the ``le_`` port registers. Loop errors therefore follow the early
+Stage 8 holds the ideal values, the errors and the sum of the four products
+in carry-save form, and stage 9 adds the two rows into the ``le_`` port
+registers. Loop errors therefore follow the early
 decisions by 2 steps, 10 in all.
 
 Delay line
