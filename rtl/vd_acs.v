@@ -60,29 +60,31 @@ module vd_acs (
             wire [6:0] branch2 = bm[7*(4*s+2) +: 7];
             wire [6:0] branch3 = bm[7*(4*s+3) +: 7];
 
-            wire signed [9:0] base0 = {3'b000, branch0};
-            wire signed [9:0] base1 = {3'b000, branch1};
-            wire signed [9:0] base2 = {3'b000, branch2};
-
             wire [8:0] candidate0 = metric0 + {2'b00, branch0};
             wire [8:0] candidate1 = metric1 + {2'b00, branch1};
             wire [8:0] candidate2 = metric2 + {2'b00, branch2};
             wire [8:0] candidate3 = metric3 + {2'b00, branch3};
 
             // compare in 10 bits because candidates spread by up to 381 and a 9-bit difference would wrap
-            wire signed [9:0] later01 = {difference01[s%4][8], difference01[s%4]} + {3'b000, branch1};
-            wire signed [9:0] later02 = {difference02[s%4][8], difference02[s%4]} + {3'b000, branch2};
-            wire signed [9:0] later03 = {difference03[s%4][8], difference03[s%4]} + {3'b000, branch3};
-            wire signed [9:0] later12 = {difference12[s%4][8], difference12[s%4]} + {3'b000, branch2};
-            wire signed [9:0] later13 = {difference13[s%4][8], difference13[s%4]} + {3'b000, branch3};
-            wire signed [9:0] later23 = {difference23[s%4][8], difference23[s%4]} + {3'b000, branch3};
+            wire signed [9:0] spread01 = {difference01[s%4][8], difference01[s%4]};
+            wire signed [9:0] spread02 = {difference02[s%4][8], difference02[s%4]};
+            wire signed [9:0] spread03 = {difference03[s%4][8], difference03[s%4]};
+            wire signed [9:0] spread12 = {difference12[s%4][8], difference12[s%4]};
+            wire signed [9:0] spread13 = {difference13[s%4][8], difference13[s%4]};
+            wire signed [9:0] spread23 = {difference23[s%4][8], difference23[s%4]};
+            wire signed [9:0] offset01 = {3'b000, branch0} - {3'b000, branch1};
+            wire signed [9:0] offset02 = {3'b000, branch0} - {3'b000, branch2};
+            wire signed [9:0] offset03 = {3'b000, branch0} - {3'b000, branch3};
+            wire signed [9:0] offset12 = {3'b000, branch1} - {3'b000, branch2};
+            wire signed [9:0] offset13 = {3'b000, branch1} - {3'b000, branch3};
+            wire signed [9:0] offset23 = {3'b000, branch2} - {3'b000, branch3};
 
-            wire keep01 = later01 >= base0;
-            wire keep02 = later02 >= base0;
-            wire keep03 = later03 >= base0;
-            wire keep12 = later12 >= base1;
-            wire keep13 = later13 >= base1;
-            wire keep23 = later23 >= base2;
+            wire keep01 = spread01 >= offset01;
+            wire keep02 = spread02 >= offset02;
+            wire keep03 = spread03 >= offset03;
+            wire keep12 = spread12 >= offset12;
+            wire keep13 = spread13 >= offset13;
+            wire keep23 = spread23 >= offset23;
 
             wire win0 = keep01 & keep02 & keep03;
             wire win1 = ~keep01 & keep12 & keep13;

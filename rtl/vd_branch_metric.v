@@ -69,14 +69,22 @@ module vd_branch_metric #(
         end
     endgenerate
 
-    // one-step metrics
+    // one-step metrics from a constant table, so no squarer is built
+    wire [6:0] metric_lookup [0:127];
+
+    generate
+        for (p = 0; p < 128; p = p + 1) begin : metric_value
+            localparam SQUARE = (p * p) / 64;
+            localparam [6:0] VALUE = (SQUARE > 127) ? 7'd127 : SQUARE[6:0];
+            assign metric_lookup[p] = VALUE;
+        end
+    endgenerate
+
     wire [6:0] step_metric [0:63];
 
     generate
-        for (p = 0; p < 64; p = p + 1) begin : square
-            wire [6:0] magnitude = error_q[7*p +: 7];
-            wire [13:0] product = magnitude * magnitude;
-            assign step_metric[p] = (product > 14'd8191) ? 7'd127 : product[12:6];
+        for (p = 0; p < 64; p = p + 1) begin : one_step
+            assign step_metric[p] = metric_lookup[error_q[7*p +: 7]];
         end
     endgenerate
 

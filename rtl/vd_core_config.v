@@ -26,24 +26,38 @@ module vd_core_config #(
     genvar i;
 
     // preliminary ideal values, newest bit in bit 2
+    wire signed [9:0] prelim_upper [0:3];
+
     generate
+        for (i = 0; i < 4; i = i + 1) begin : prelim_pair
+            wire signed [9:0] term0 = (((i >> 1) & 1) == 1) ? p0 : -p0;
+            wire signed [9:0] term1 = ((i & 1) == 1) ? p1 : -p1;
+            assign prelim_upper[i] = term0 + term1;
+        end
         for (i = 0; i < 8; i = i + 1) begin : prelim_entry
-            wire signed [9:0] term0 = (((i >> 2) & 1) == 1) ? p0 : -p0;
-            wire signed [9:0] term1 = (((i >> 1) & 1) == 1) ? p1 : -p1;
             wire signed [9:0] term2 = ((i & 1) == 1) ? p2 : -p2;
-            assign prelim_table[10*i +: 10] = term0 + term1 + term2;
+            assign prelim_table[10*i +: 10] = prelim_upper[i >> 1] + term2;
         end
     endgenerate
 
     // final ideal values, newest bit in bit 4
+    wire signed [10:0] final_upper [0:7];
+    wire signed [10:0] final_lower [0:3];
+
     generate
-        for (i = 0; i < 32; i = i + 1) begin : final_entry
-            wire signed [10:0] term0 = (((i >> 4) & 1) == 1) ? f0 : -f0;
-            wire signed [10:0] term1 = (((i >> 3) & 1) == 1) ? f1 : -f1;
-            wire signed [10:0] term2 = (((i >> 2) & 1) == 1) ? f2 : -f2;
+        for (i = 0; i < 8; i = i + 1) begin : final_triple
+            wire signed [10:0] term0 = (((i >> 2) & 1) == 1) ? f0 : -f0;
+            wire signed [10:0] term1 = (((i >> 1) & 1) == 1) ? f1 : -f1;
+            wire signed [10:0] term2 = ((i & 1) == 1) ? f2 : -f2;
+            assign final_upper[i] = term0 + term1 + term2;
+        end
+        for (i = 0; i < 4; i = i + 1) begin : final_pair
             wire signed [10:0] term3 = (((i >> 1) & 1) == 1) ? f3 : -f3;
             wire signed [10:0] term4 = ((i & 1) == 1) ? f4 : -f4;
-            assign final_table[11*i +: 11] = term0 + term1 + term2 + term3 + term4;
+            assign final_lower[i] = term3 + term4;
+        end
+        for (i = 0; i < 32; i = i + 1) begin : final_entry
+            assign final_table[11*i +: 11] = final_upper[i >> 2] + final_lower[i & 3];
         end
     endgenerate
 

@@ -15,11 +15,15 @@ module vd_np_filter #(
     output reg                       z_live
 );
 
-    localparam ESTIMATE_BITS = 36;
+    localparam CLASSES_PER_COPY = 2;
+    localparam COPIES = NUM_CLASSES / CLASSES_PER_COPY;
+    localparam ESTIMATE_BITS = 28 + 8 * COPIES;
+    localparam ESTIMATE_GROUPS = (ESTIMATE_BITS + 31) / 32;
+    localparam HISTORY_BITS = 16 + 24 * COPIES;
+    localparam HISTORY_GROUPS = (HISTORY_BITS + 31) / 32;
     localparam PRODUCT_BITS = 96 * NUM_CLASSES;
-    localparam CARRY_BITS = 40;
-    localparam Z_BITS = 20 * NUM_CLASSES;
     localparam PRODUCT_GROUPS = PRODUCT_BITS / 32;
+    localparam Z_BITS = 20 * NUM_CLASSES;
     localparam Z_GROUPS = (Z_BITS + 31) / 32;
 
     genvar c;
@@ -48,16 +52,15 @@ module vd_np_filter #(
     wire product_reset = reset | ~estimate_live;
     wire z_reset = reset | ~product_live;
 
-    // stage D+9 and decision history
+    // stage D+9 noise estimates, samples and decision history
     wire [ESTIMATE_BITS-1:0] estimate_d;
     wire [ESTIMATE_BITS-1:0] estimate_q;
 
-    wire signed [7:0] sample0 = estimate_q[7:0];
-    wire signed [7:0] sample1 = estimate_q[15:8];
-    wire signed [7:0] noise0 = estimate_q[23:16];
-    wire signed [7:0] noise1 = estimate_q[31:24];
-    wire [1:0] prior_decision = estimate_q[33:32];
-    wire [1:0] older_decision = estimate_q[35:34];
+    wire [7:0] sample0 = estimate_q[7:0];
+    wire [7:0] sample1 = estimate_q[15:8];
+    wire [7:0] noise1 = estimate_q[23:16];
+    wire [1:0] prior_decision = estimate_q[25:24];
+    wire [1:0] older_decision = estimate_q[27:26];
 
     wire [10:0] ideal_entry [0:31];
 
@@ -82,45 +85,70 @@ module vd_np_filter #(
     wire [7:0] noise0_d = error0_fits ? error0[7:0] : {error0[11], {7{~error0[11]}}};
     wire [7:0] noise1_d = error1_fits ? error1[7:0] : {error1[11], {7{~error1[11]}}};
 
-    assign estimate_d = {prior_decision, out_decision, noise1_d, noise0_d, out_sample1, out_sample0};
+    // the newest estimate is kept once per pair of classes to limit the fanout into the multipliers
+    assign estimate_d = {{COPIES{noise0_d}}, prior_decision, out_decision, noise1_d, out_sample1, out_sample0};
 
-    vd_gated_reg #(.WIDTH(32)) u_estimate (
-        .clk(clk),
-        .scan_en(scan_en),
-        .enable(step[0]),
-        .reset(estimate_reset),
-        .d(estimate_d[31:0]),
-        .q(estimate_q[31:0])
-    );
+    generate
+        for (g = 0; g < ESTIMATE_GROUPS; g = g + 1) begin : estimate_group
+            localparam LOW = 32 * g;
+            localparam WIDTH = (ESTIMATE_BITS - LOW < 32) ? ESTIMATE_BITS - LOW : 32;
+            vd_gated_reg #(.WIDTH(WIDTH)) u_estimate (
+                .clk(clk),
+                .scan_en(scan_en),
+                .enable(step[1]),
+                .reset(estimate_reset),
+                .d(estimate_d[LOW +: WIDTH]),
+                .q(estimate_q[LOW +: WIDTH])
+            );
+        end
+    endgenerate
 
-    vd_gated_reg #(.WIDTH(4)) u_decision_history (
-        .clk(clk),
-        .scan_en(scan_en),
-        .enable(step[0]),
-        .reset(estimate_reset),
-        .d(estimate_d[35:32]),
-        .q(estimate_q[35:32])
-    );
+    // stage D+10 noise history and samples, one history per copy
+    wire [HISTORY_BITS-1:0] history_d;
+    wire [HISTORY_BITS-1:0] history_q;
 
-    // stage D+10 products, noise history and samples
+    wire [9:0] delayed_sample0 = {{2{history_q[7]}}, history_q[7:0]};
+    wire [9:0] delayed_sample1 = {{2{history_q[15]}}, history_q[15:8]};
+
+    assign history_d[15:0] = {sample1, sample0};
+
+    generate
+        for (g = 0; g < COPIES; g = g + 1) begin : history_copy
+            wire [7:0] noise0 = estimate_q[28+8*g +: 8];
+            wire [7:0] prior_noise1 = history_q[16+24*g +: 8];
+            assign history_d[16+24*g +: 24] = {prior_noise1, noise0, noise1};
+        end
+    endgenerate
+
+    generate
+        for (g = 0; g < HISTORY_GROUPS; g = g + 1) begin : history_group
+            localparam LOW = 32 * g;
+            localparam WIDTH = (HISTORY_BITS - LOW < 32) ? HISTORY_BITS - LOW : 32;
+            vd_gated_reg #(.WIDTH(WIDTH)) u_history (
+                .clk(clk),
+                .scan_en(scan_en),
+                .enable(step[(2 * g) / HISTORY_GROUPS]),
+                .reset(product_reset),
+                .d(history_d[LOW +: WIDTH]),
+                .q(history_q[LOW +: WIDTH])
+            );
+        end
+    endgenerate
+
+    // stage D+10 products
     wire [PRODUCT_BITS-1:0] product_d;
     wire [PRODUCT_BITS-1:0] product_q;
-    wire [CARRY_BITS-1:0] carry_d;
-    wire [CARRY_BITS-1:0] carry_q;
-
-    wire [9:0] delayed_sample0 = {{2{carry_q[7]}}, carry_q[7:0]};
-    wire [9:0] delayed_sample1 = {{2{carry_q[15]}}, carry_q[15:8]};
-    wire signed [7:0] prior_noise0 = carry_q[23:16];
-    wire signed [7:0] prior_noise1 = carry_q[31:24];
-    wire signed [7:0] older_noise1 = carry_q[39:32];
-
-    assign carry_d = {prior_noise1, noise1, noise0, sample1, sample0};
 
     generate
         for (c = 0; c < NUM_CLASSES; c = c + 1) begin : product_class
+            localparam COPY = c / CLASSES_PER_COPY;
             wire signed [7:0] tap1 = coef_core[24*c +: 8];
             wire signed [7:0] tap2 = coef_core[24*c+8 +: 8];
             wire signed [7:0] tap3 = coef_core[24*c+16 +: 8];
+            wire signed [7:0] noise0 = estimate_q[28+8*COPY +: 8];
+            wire signed [7:0] prior_noise1 = history_q[16+24*COPY +: 8];
+            wire signed [7:0] prior_noise0 = history_q[24+24*COPY +: 8];
+            wire signed [7:0] older_noise1 = history_q[32+24*COPY +: 8];
             wire signed [15:0] first1 = tap1 * prior_noise1;
             wire signed [15:0] first2 = tap2 * prior_noise0;
             wire signed [15:0] first3 = tap3 * older_noise1;
@@ -144,24 +172,6 @@ module vd_np_filter #(
         end
     endgenerate
 
-    vd_gated_reg #(.WIDTH(32)) u_carry_low (
-        .clk(clk),
-        .scan_en(scan_en),
-        .enable(step[1]),
-        .reset(product_reset),
-        .d(carry_d[31:0]),
-        .q(carry_q[31:0])
-    );
-
-    vd_gated_reg #(.WIDTH(8)) u_carry_high (
-        .clk(clk),
-        .scan_en(scan_en),
-        .enable(step[1]),
-        .reset(product_reset),
-        .d(carry_d[39:32]),
-        .q(carry_q[39:32])
-    );
-
     // stage D+11 filter outputs
     wire [Z_BITS-1:0] z_d;
 
@@ -173,7 +183,6 @@ module vd_np_filter #(
             wire signed [15:0] second1 = product_q[96*c+48 +: 16];
             wire signed [15:0] second2 = product_q[96*c+64 +: 16];
             wire signed [15:0] second3 = product_q[96*c+80 +: 16];
-            // verilator lint_off UNUSEDSIGNAL
             wire signed [16:0] first_sum = first1 + first2 + first3;
             wire signed [16:0] second_sum = second1 + second2 + second3;
             // verilator lint_on UNUSEDSIGNAL
