@@ -6,7 +6,7 @@ model returns every expected output with the cycle in which it is seen.
 
 from collections import namedtuple
 
-NUM_CLASSES = 8
+NUM_CLASSES = 4
 
 MIN_DELAY = 8
 MAX_DELAY = 512

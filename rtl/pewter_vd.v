@@ -1,5 +1,5 @@
 module pewter_vd #(
-    parameter NUM_CLASSES = 8
+    parameter NUM_CLASSES = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,

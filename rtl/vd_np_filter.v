@@ -185,7 +185,6 @@ module vd_np_filter #(
             wire signed [15:0] second3 = product_q[96*c+80 +: 16];
             wire signed [16:0] first_sum = first1 + first2 + first3;
             wire signed [16:0] second_sum = second1 + second2 + second3;
-            // verilator lint_on UNUSEDSIGNAL
             wire [9:0] first_prediction = first_sum[16:7];
             wire [9:0] second_prediction = second_sum[16:7];
             assign z_d[10*c +: 10] = delayed_sample0 - first_prediction;
