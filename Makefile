@@ -1,0 +1,26 @@
+NUM_CLASSES ?= 4
+SIGNOFF_CONFIG := signoff/pewter_vd.toml
+SIGNOFF_CORES ?= 4
+
+include flow/Makefile
+
+.PHONY: all ci cases model_test function early
+
+all: place
+
+# reference model and bench cases
+cases:
+	python3 model/make_cases.py --classes $(NUM_CLASSES) --out tests/cases
+
+model_test:
+	python3 model/test_model.py
+
+# bench, mutants and coverage on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+# constraints and taps on the placed database
+early: $(FLOW_BUILD)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+ci: model_test function place check_floorplan early

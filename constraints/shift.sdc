@@ -1,0 +1,53 @@
+# tester clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name aclk -period 10000 [get_ports aclk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM has a typical view only, so it carries twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [get_ports *]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set register_clock [at_mean_arrival aclk]
+
+# scan enable, switched by the tester between shift and capture
+set_input_delay {*}$core_clock -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
+# scan chains, seven on clk and one on aclk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 2000 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 2000 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$register_clock -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register_clock -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[7]}]
+
+# functional ports, held by the tester
+set core_in [get_ports {fe_* rst_n}]
+set core_out [get_ports {pd_* le_* fd_*}]
+set_input_delay {*}$core_clock -max 2000 $core_in
+set_input_delay {*}$core_clock -min 0 $core_in
+set_output_delay {*}$core_clock -max 2000 $core_out
+set_output_delay {*}$core_clock -min 0 $core_out
+set axi_in [get_ports {s_axi_* aresetn} -filter "direction == input"]
+set axi_out [get_ports s_axi_* -filter "direction == output"]
+set_input_delay {*}$register_clock -max 2000 $axi_in
+set_input_delay {*}$register_clock -min 0 $axi_in
+set_output_delay {*}$register_clock -max 2000 $axi_out
+set_output_delay {*}$register_clock -min 0 $axi_out

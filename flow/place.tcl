@@ -1,0 +1,157 @@
+source [file join [file dirname [info script]] platform.tcl]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+read_db $results/2_floorplan.odb
+apply_dont_use
+read_sdc constraints/flow.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# global placement
+global_placement -timing_driven -density 0.68 -pad_left 1 -pad_right 1
+
+# spare cells
+# a group of gates every 25 um or so, inputs on a tie cell of its own, placed before legalization
+set spare_masters {NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
+    AO21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L}
+set db [ord::get_db]
+set core [$block getCoreArea]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] - 3 * $dbu}] [expr {[$box yMin] - 3 * $dbu}] \
+            [expr {[$box xMax] + 3 * $dbu}] [expr {[$box yMax] + 3 * $dbu}]]
+    }
+}
+set columns 7
+set rows 5
+set spare_count 0
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
+        set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $rows}]
+        set blocked 0
+        foreach box $keepouts {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set blocked 1
+            }
+        }
+        if {$blocked} {
+            continue
+        }
+        set group spare_${column}_$row
+        set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${group}_tie]
+        set tie_net [odb::dbNet_create $block ${group}_low]
+        [$tie findITerm L] connect $tie_net
+        $tie setLocation [expr {int($x)}] [expr {int($y)}]
+        $tie setPlacementStatus PLACED
+        set offset 0
+        foreach name $spare_masters {
+            set master [$db findMaster $name]
+            set spare [odb::dbInst_create $block $master ${group}_[string tolower [lindex [split $name _] 0]]]
+            foreach iterm [$spare getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                    $iterm connect $tie_net
+                }
+            }
+            set offset [expr {$offset + [$master getWidth] + 2 * 54}]
+            $spare setLocation [expr {int($x) + $offset}] [expr {int($y)}]
+            $spare setPlacementStatus PLACED
+            incr spare_count
+        }
+    }
+}
+global_connect
+set_dont_touch [get_cells spare_*]
+puts "spare cells: $spare_count"
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $results/3_place.odb
+
+# functional timing at the slow corner
+# the flow leaves scan_en free, and func.sdc holds it at 0
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set report $reports/3_place_timing.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_design_area
+report_design_area >> $report
+
+# worst paths by unit
+# register names keep their unit instance, so each endpoint within 100 ps of failing is charged to its start and end units
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+        return $unit
+    }
+    if {[regexp {^(u_[a-z_]+)} $name -> unit]} {
+        return $unit
+    }
+    return [lindex [split $name /] 0]
+}
+set summary {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 100] {
+    set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+    set slack [get_property $path slack]
+    if {![dict exists $summary $key]} {
+        dict set summary $key [list 0 $slack [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    dict set summary $key [lreplace [dict get $summary $key] 0 0 [expr {[lindex [dict get $summary $key] 0] + 1}]]
+}
+set paths [open $reports/3_place_paths.txt w]
+puts $paths [format "%-40s %9s %9s  %s" "start unit -> end unit" endpoints "worst ps" "worst path"]
+set summary [lsort -stride 2 -index {1 1} -real $summary]
+dict for {key value} $summary {
+    lassign $value count slack start end
+    puts $paths [format "%-40s %9d %9.1f  %s -> %s" $key $count $slack $start $end]
+}
+close $paths
+puts [exec cat $reports/3_place_paths.txt]
+
+# vt mix
+set total 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+        continue
+    }
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "SLVT cells: %d of %d (%.1f %%)" $slvt $total [expr {100.0 * $slvt / $total}]]
+
+# pictures
+set no_nets {{Nets/*} false}
+save_image -width 1600 -display_option $no_nets $reports/3_place_layout.png
+save_image -width 1600 -display_option $no_nets -display_option {{Heat Maps/Placement Density} true} \
+    $reports/3_place_density.png
+
+# congestion from a global route that is not kept
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt
+save_image -width 1600 -display_option $no_nets -display_option {{Heat Maps/Routing Congestion} true} \
+    $reports/3_place_congestion.png
