@@ -41,7 +41,8 @@
       "+test=delay_max",
       "+test=ties",
       "+test=saturated",
-      "+test=dr1"
+      "+test=dr1",
+      "+test=noise"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,7 +45,8 @@ run               what it shows
 ``stalls``        valid dropped on random cycles at up to one in eight, single drops and bursts
 ``reset_core``    ``rst_n`` alone in mid-traffic, a pair in the first accepted cycle after release
 ``reset_axi``     ``aresetn`` alone with a write response pending, a write in the first cycle after
-                  release, the detector running throughout
+                  release, the detector running throughout, and a reset sampled at the transfer edge
+                  of a ``PTARGET`` write, which must be lost
 ``reset_pulse``   minimum pulses of 4 cycles on both resets
 ``config``        target and coefficient writes during traffic, byte strobes, unmapped addresses,
                   a read and a write of one register at the same edge
@@ -54,6 +55,10 @@ run               what it shows
 ``ties``          samples on the decision boundaries, so that every compare ties
 ``saturated``     samples at −128 and 127
 ``dr1``           the reset final target with noise-free data, where a 9-bit compare mis-selects
+``noise``         low SNR, rail and uniform samples, valid dropped at up to one in sixteen, extreme
+                  targets and coefficients rewritten every 80 to 200 cycles during traffic, among
+                  them the final target (−128, 127, 127, 127, 127), under which a second-sample error
+                  of pattern 15 can exceed 1024 in magnitude
 ================  ===============================================================================
 
 Every run checks all outputs and prints ``FIGURE early_latency_cycles``,

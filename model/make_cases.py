@@ -237,6 +237,16 @@ def reset_axi(rng, num_classes):
     for address, data in writes:
         if address != 0x0C:
             run.write(address, data)
+    run.pairs(stream, [True] * 60)
+
+    # sampled low at the transfer edge, so the update due one edge later is lost
+    update = run.write(0x00, pack((-128, 127, -128)))
+    run.pairs(stream, [True] * (update - 4 - run.cycle))
+    run.axi_pulse(8, stream)
+    run.read(0x00)
+    for address, data in writes:
+        if address != 0x0C:
+            run.write(address, data)
     run.pairs(stream, [True] * (1700 - stream.next))
     return run, stream
 
@@ -368,6 +378,56 @@ def saturated(rng, num_classes):
     return run, stream
 
 
+def extreme_taps(rng, count):
+    return tuple(int(value) for value in rng.choice((-128, -127, -64, 0, 64, 126, 127), count))
+
+
+def noise(rng, num_classes):
+    run = Run("noise", rng)
+    pairs = 5000
+    stream = Stream(rng, pairs, sigma=30.0, color=0.5, jitter=6.0)
+    near_rail = np.where(rng.random(2 * pairs) < 0.5, rng.integers(100, 128, 2 * pairs),
+                         rng.integers(-128, -100, 2 * pairs))
+    uniform = rng.integers(-128, 128, 2 * pairs)
+    loud = np.clip(4 * stream.samples, -128, 127)
+    run.startup(register_writes(8, num_classes))
+    run.pairs(stream, [True] * 40)
+    valid = stall_pattern(rng, 2 * pairs, rate=1 / 16)
+
+    # one setting and one kind of sample per block, written in traffic
+    block = 0
+    while stream.next < pairs:
+        style = block % 4
+        if style == 0:
+            # pattern 15 of the second sample can sit more than 1024 below its ideal value here
+            run.write(0x04, pack((-128, 127, 127, 127)))
+            run.write(0x08, 127)
+            run.write(0x10 + 4, pack((100, 100, 100) if block % 8 else (-100, -100, -100)))
+        else:
+            target = extreme_taps(rng, 5)
+            run.write(0x04, pack(target[:4]))
+            run.write(0x08, target[4])
+            run.write(0x00, pack(extreme_taps(rng, 3)))
+            for c in range(num_classes):
+                if rng.random() < 0.5:
+                    run.write(0x10 + 4 * c, pack(extreme_taps(rng, 3)))
+
+        kind = {0: near_rail, 2: uniform, 3: loud}.get(style)
+        for _ in range(int(rng.integers(80, 200))):
+            if stream.next >= pairs:
+                break
+            if valid.pop(0):
+                index = stream.take()
+                if kind is not None:
+                    stream.samples[2 * index:2 * index + 2] = kind[2 * index:2 * index + 2]
+                run.drive(True, stream.word(index), index)
+            else:
+                run.drive(False, run.garbage(), None)
+        block += 1
+    run.idle(max(0, run.write_free + 4 - run.cycle))
+    return run, stream
+
+
 def dr1(rng, num_classes):
     run = Run("dr1", rng)
     stream = Stream(rng, 2200, taps=(8, 24, 32, 24, 8), sigma=0.0, color=0.0, jitter=0.0)
@@ -377,7 +437,7 @@ def dr1(rng, num_classes):
 
 
 RUNS = [workload, stalls, reset_core, reset_axi, reset_pulse, config, delay_min, delay_max, ties, saturated,
-        dr1]
+        dr1, noise]
 
 
 # files

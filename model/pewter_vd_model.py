@@ -380,7 +380,7 @@ def register_file(drive, operations, num_classes=NUM_CLASSES):
         loaded = accept + 6
         done = loaded + 2 * op.ready_delay + 2
 
-        # a reset may cut an operation only well clear of its handshakes
+        # a reset may cut an operation from its transfer edge until two aclk cycles before its response transfers
         cuts = [low for low, _ in pulses if accept < low < done]
         if cuts and not accept + 4 <= cuts[0] <= done - 4:
             raise ValueError("reset too close to a handshake: %r" % (op,))

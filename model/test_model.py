@@ -149,6 +149,17 @@ class CycleLevel(unittest.TestCase):
         self.assertEqual(model.registers_at(history, 48 + 2 + 6)[0], 0x183018)
         self.assertEqual(results[1].data, 0x183018)
 
+    def test_axi_reset_at_transfer_loses_write(self):
+        # issue 12, transfer at edge 18, update due at edge 20
+        drive = [row(0, 0, 0)] * 8 + [row(0, 1, 0)] * 8 + [row(0, 0, 0)] * 8 + [row(0, 1, 0)] * 30
+        operations = [Operation(12, WRITE, 0x00, 0x112233, 0xF, 0),
+                      Operation(38, READ, 0x00, 0, 0, 0)]
+        results, history = model.register_file(drive, operations)
+        self.assertEqual(model.aclk_resets(drive)[1][0], 18)
+        self.assertTrue(results[0].cut)
+        self.assertEqual([registers[0] for _, registers in history], [0x183018] * len(history))
+        self.assertEqual(results[1].data, 0x183018)
+
 
 if __name__ == "__main__":
     unittest.main()
