@@ -4,12 +4,87 @@ set reports $::env(REPORTS_DIR)
 
 read_db $results/2_floorplan.odb
 apply_dont_use
-read_sdc constraints/flow.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macros
+# each SRAM fixed in R0 or MY inside the core, on a site and every 8 rows, clear of the other halos
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set macro_grid_x [$site getWidth]
+set macro_grid_y [expr {8 * [$site getHeight]}]
+set halo_x [expr {round(2.0 * $dbu)}]
+set halo_y [expr {round(1.08 * $dbu)}]
+set macro_faults {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend macro_faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+        lappend macro_faults "$name is in [$inst getOrient]"
+    }
+    if {([$box xMin] - [$core xMin]) % $macro_grid_x || ([$box yMin] - [$core yMin]) % $macro_grid_y} {
+        lappend macro_faults "$name at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}]) is off the grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend macro_faults "$name reaches outside the core"
+    }
+    foreach {other x0 y0 x1 y1} $macros {
+        if {[$box xMin] < $x1 + $halo_x && [$box xMax] > $x0 - $halo_x
+            && [$box yMin] < $y1 + $halo_y && [$box yMax] > $y0 - $halo_y} {
+            lappend macro_faults "$name overlaps $other or its halo"
+        }
+    }
+    lappend macros $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+if {[llength $macros] != 6 * 5} {
+    lappend macro_faults "[expr {[llength $macros] / 5}] macros, expected 6"
+}
+if {[llength $macro_faults]} {
+    error "place: macros misplaced:\n  [join $macro_faults "\n  "]"
+}
+
+# supply pins
+proc check_supply_pins {block} {
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "place: [llength $open] supply pins not on VDD or VSS: [lrange $open 0 9]"
+    }
+}
+check_supply_pins $block
+
+# constraints
+# a name that matches nothing only warns in STA, so any STA warning while reading stops the stage
+tee -variable sdc_log {read_sdc constraints/flow.sdc}
+set sdc_warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-\d+\].*$} $sdc_log]
+if {[llength $sdc_warnings]} {
+    error "place: constraints/flow.sdc does not read cleanly:\n  [join $sdc_warnings "\n  "]"
+}
+if {![check_setup -verbose]} {
+    error "place: check_setup found unconstrained endpoints, unclocked registers or missing port delays"
+}
+
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # global placement
 global_placement -timing_driven -density 0.68 -pad_left 1 -pad_right 1
@@ -19,7 +94,6 @@ global_placement -timing_driven -density 0.68 -pad_left 1 -pad_right 1
 set spare_masters {NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
     AO21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L}
 set db [ord::get_db]
-set core [$block getCoreArea]
 set keepouts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -81,6 +155,16 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# supplies
+# the grid check counts unplaced cells as open, so it waits for legal placement
+global_connect
+check_supply_pins $block
+foreach supply {VDD VSS} {
+    if {[catch {check_power_grid -net $supply} message]} {
+        error "place: $supply grid is not connected ($message)"
+    }
+}
 write_db $results/3_place.odb
 
 # functional timing at the slow corner
