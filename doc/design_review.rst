@@ -37,8 +37,9 @@ Findings
      - Live flags hold every stage after the delay-line output at its reset
        value until pair 0 reaches it. The traceback's first period starts
        with pair 0's decision word, merge from period 1, decode from period 3.
-     - Bench runs ``delay_min``, ``delay_max`` and ``reset_core`` on RTL;
-       gate-level runs from random and all-ones starts pending.
+     - Bench runs ``delay_min``, ``delay_max`` and ``reset_core`` on RTL,
+       and every run on the synthesized netlist from three random starts and
+       all ones (sign-off's gatesim); the routed netlist is pending.
    * - DR-3
      - Sample port registers enabled by the registered valid load the invalid
        pair and lose the next one (valid 1, 0, 1).
@@ -139,8 +140,9 @@ Suspected items
      - handling
      - covered by
    * - Synthesis merging the ``fe_valid`` copies and reset-tree registers.
-     - The registers carry a keep attribute.
-     - Synthesis cell report, pending.
+     - The registers and their always blocks carry a keep attribute.
+     - The synthesized netlist keeps all ten valid copies and every
+       reset-tree register.
    * - The 350 ps insertion cap with a gate level at the leaves.
      - Shallow trees, gates at the leaves.
      - Insertion-delay script after the clock tree, pending.

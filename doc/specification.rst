@@ -364,3 +364,55 @@ chains are stitched by placement, seven on ``clk`` and one on ``aclk``.
 ``scan_in`` and ``scan_out`` are in the RTL, with ``scan_out`` tied low until
 stitching. In the ``shift`` mode the macros' chip enable is held low by
 ``scan_en``.
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle, wider than tall. The core is sized from the
+synthesized netlist so that utilization at the floorplan is 53%, where
+utilization is the standard-cell area entering global placement (scan
+flip-flops, clock gates and taps included) plus the macro area, over the core
+area. Data flows west to east:
+
+- the port registers, the preliminary detector and the loop-error unit sit
+  in a strip about 20 um wide along the west edge, next to the ``fe_``,
+  ``pd_`` and ``le_`` pins;
+- the two delay-line macros stand as one column just east of that strip, in
+  MY, so that their pins face the filter bank;
+- the filter bank, the branch metrics and the final ACS fill the middle;
+- the four traceback banks stand as two facing columns at the east edge
+  (MY and R0), with the traceback logic and the ``fd_`` pins between them;
+- the register file sits under the AXI pins on the north edge.
+
+Macros are placed in R0 or MY only, on the site grid and on an 8-row grid in
+y so that their pins meet M4 tracks, with halos of 2.0 by 1.08 um. Pins are
+on M4 on the west and east edges and on M5 on the north and south edges, with
+``clk`` mid-south and ``aclk`` mid-north.
+
+Signals use M1 to M7. The power grid has M1 and M2 rails, vertical M5 straps
+that also reach the macros' M4 supply pins, and a mesh on M8 and M9, with the
+supply pins on M9.
+
+Sizes and margins
+-----------------
+
+========================================  =======================================
+item                                      value (NUM_CLASSES 4)
+========================================  =======================================
+synthesized cells                         53,453
+flip-flops (all scan)                     3,775
+clock gates (ICGx4)                       113
+standard-cell area at floorplan           6,664.5 um2, taps 82.4 um2
+macro area                                2,106.7 um2 (six 8.36 by 42 um)
+core                                      157.95 by 105.30 um
+die                                       164.43 by 109.62 um
+========================================  =======================================
+
+A register-to-register path at SS has 1,176 ps, less 35 ps of uncertainty,
+about 95 ps of scan flip-flop clock-to-output, 25 ps of setup and the 5%
+derate on the data path, which leaves about 970 ps of logic and wire. The
+one-cycle recursions are the two ACS loops and the traceback state update.
+A macro read costs 240 ps of clock-to-output after its 10% derate, and the
+macros need 50 ps of setup. The samples have about 600 ps from the pin to
+their register after the 470 ps input budget, and a west output about 550 ps
+from its register to the pin.

@@ -1,0 +1,56 @@
+Pewter-VD runs
+==============
+
+Each row is one run of the flow or of the sizing step. Figures at SS use the
+``func`` constraints with scan flip-flops, clock gates, 5% derates and the
+35 ps setup uncertainty, and ideal clocks before the clock tree. The commit
+is the one whose files the run read. A record of each run that decided
+something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - NUM_CLASSES
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1 first synthesis
+     - d25249f (datapath being retimed)
+     - 8
+     - placement
+     - +85.2
+     - 0
+     - not run
+     - 0
+     - not run
+     - 10,498.6 (synthesized)
+     - :doc:`001-sizing`
+   * - 2 sizing sweep
+     - f7afe14
+     - 4, 8, 16
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8,535.6 / 9,754.4 / 12,163.7 (synthesized)
+     - :doc:`001-sizing`
+   * - 3 trial placement
+     - e316cd4
+     - 4
+     - placement
+     - +94.8
+     - 0
+     - −0.6 (ideal clocks)
+     - 0
+     - not run
+     - 9,029 (placed)
+     - :doc:`002-trial-placement`
