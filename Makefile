@@ -24,3 +24,7 @@ early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 ci: model_test function place check_floorplan early
+
+# worst placed paths at SS with the func constraints
+report_place: $(FLOW_BUILD)/3_place.odb
+	DATABASE=$< $(FLOW_ENV) $(OPENROAD) scripts/report_place_paths.tcl > $(FLOW_BUILD)/reports/3_place_worst_paths.txt
