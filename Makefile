@@ -17,7 +17,7 @@ model_test:
 
 # bench, mutants and coverage on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb
