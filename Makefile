@@ -3,6 +3,7 @@ SIGNOFF_CONFIG := signoff/pewter_vd.toml
 SIGNOFF_CORES ?= 4
 
 include flow/Makefile
+include scripts/Makefile.checks
 
 .PHONY: all ci cases model_test function early
 
