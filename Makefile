@@ -24,7 +24,7 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: model_test function place check_floorplan early
+ci: model_test check_x_reset function place check_floorplan early
 
 # worst placed paths at SS with the func constraints
 report_place: $(FLOW_BUILD)/3_place.odb

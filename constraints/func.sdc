@@ -16,7 +16,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [get_ports *]
+# signal ports only, because setting a load on VDD or VSS a second time in one session crashes OpenSTA
+set_load 4 [concat [all_inputs] [all_outputs]]
 
 # scan_en is 0 in functional mode
 set_case_analysis 0 [get_ports scan_en]

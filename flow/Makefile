@@ -33,11 +33,15 @@ define run_stage
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/$(1).log
 endef
 
-.PHONY: synth floorplan place check_floorplan clean_flow FORCE
+.PHONY: synth floorplan place scan cts route final final_timing check_floorplan clean_flow FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+scan: $(FLOW_BUILD)/3_scan.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.gds final_timing
 
 $(FLOW_BUILD)/1_synth.hash: FORCE
 	$(call hash_stamp,$(TOP) $(NUM_CLASSES) $(SYNTH_VT) $(CLOCK_PERIOD) $(ABC_SCRIPT) $(DONT_USE_CELLS) $(RTL_FILES),\
@@ -61,6 +65,52 @@ $(FLOW_BUILD)/3_place.hash: $(FLOW_BUILD)/2_floorplan.odb FORCE
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.hash
 	$(call run_stage,3_place,$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/place.tcl)
+
+$(FLOW_BUILD)/3_scan.hash: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call hash_stamp,$(DONT_USE_CELLS),$(FLOW_BUILD)/3_place.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/scan.tcl \
+		constraints/flow.sdc constraints/func.sdc)
+
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.hash
+	$(call run_stage,3_scan,$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/scan.tcl)
+
+$(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_scan.odb FORCE
+	$(call hash_stamp,$(DONT_USE_CELLS),$(FLOW_BUILD)/3_scan.odb $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl \
+		constraints/flow.sdc constraints/func.sdc)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
+	$(call run_stage,4_cts,$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+$(FLOW_BUILD)/5_route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call hash_stamp,$(DONT_USE_CELLS),$(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/route.tcl \
+		constraints/flow.sdc constraints/func.sdc)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.hash
+	$(call run_stage,5_route,$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/route.tcl)
+
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call hash_stamp,final,$(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/final.tcl)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
+	$(call run_stage,6_final,$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/final.tcl)
+
+# GDS as ORFS streams it, through a run-time copy of the platform's .lyt whose LEF paths count from the DEF's folder
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+PLATFORM_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/klayout.lyt --lef-files $(PLATFORM_LEFS) --reference-dir $(FLOW_BUILD)
+	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fakeram7_256x32' klayout -zz -rd design_name=$(TOP) \
+		-rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(PLATFORM_GDS)" -rd seal_file="" \
+		-rd out_file=$(FLOW_BUILD)/6_final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
+
+# timing on extracted parasitics, one corner a session
+final_timing: $(FLOW_BUILD)/reports/6_final_timing_SS.txt $(FLOW_BUILD)/reports/6_final_timing_FF.txt
+
+$(FLOW_BUILD)/reports/6_final_timing_%.txt: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/final_timing.tcl $(FLOW_DIR)/clocks.tcl
+	$(call run_stage,6_timing_$*,$(FLOW_ENV) CORNERS=$* $(OPENROAD) $(FLOW_DIR)/final_timing.tcl)
 
 check_floorplan: $(FLOW_BUILD)/3_place.odb
 	$(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl

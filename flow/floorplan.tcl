@@ -140,11 +140,12 @@ foreach pass {estimate final} {
 }
 
 # pins
-# pins are spread evenly between two points of an edge, on the tracks of their layer
+# pins are spread evenly between two points of an edge, on the tracks of their layer, and run along their layer's direction
 proc place_edge_pins {edge layer names from to} {
     global die_width die_height
     set pitch 0.048
     set offset 0.012
+    set size [expr {$edge in {west east} ? {0.192 0.024} : {0.024 0.192}}]
     set count [llength $names]
     set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
     set index 0
@@ -156,7 +157,7 @@ proc place_edge_pins {edge layer names from to} {
             south { set location [list $along 0] }
             north { set location [list $along $die_height] }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.192} -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
 }
