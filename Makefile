@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 4
 include flow/Makefile
 include scripts/Makefile.checks
 
-.PHONY: all ci cases model_test function early
+.PHONY: all ci cases model_test function early signoff report_place
 
 all: place
 
@@ -29,3 +29,10 @@ ci: model_test check_x_reset function place check_floorplan early
 # worst placed paths at SS with the func constraints
 report_place: $(FLOW_BUILD)/3_place.odb
 	DATABASE=$< $(FLOW_ENV) $(OPENROAD) scripts/report_place_paths.tcl > $(FLOW_BUILD)/reports/3_place_worst_paths.txt
+
+# the whole sign-off: layout to GDS, then the signoff command and the own checks
+OWN_CHECKS := check_x_reset check_floorplan check_utilization check_slvt check_clock_tree check_scan
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) -k $(OWN_CHECKS)

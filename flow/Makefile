@@ -106,8 +106,9 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 		-rd out_file=$(FLOW_BUILD)/6_final.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py)
 
-# timing on extracted parasitics, one corner a session
-final_timing: $(FLOW_BUILD)/reports/6_final_timing_SS.txt $(FLOW_BUILD)/reports/6_final_timing_FF.txt
+# timing on extracted parasitics, one corner a session, TT for the clock slew that sign-off judges there
+final_timing: $(FLOW_BUILD)/reports/6_final_timing_SS.txt $(FLOW_BUILD)/reports/6_final_timing_FF.txt \
+	$(FLOW_BUILD)/reports/6_final_timing_TT.txt
 
 $(FLOW_BUILD)/reports/6_final_timing_%.txt: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/final_timing.tcl $(FLOW_DIR)/clocks.tcl
 	$(call run_stage,6_timing_$*,$(FLOW_ENV) CORNERS=$* $(OPENROAD) $(FLOW_DIR)/final_timing.tcl)
