@@ -39,7 +39,8 @@ Findings
        with pair 0's decision word, merge from period 1, decode from period 3.
      - Bench runs ``delay_min``, ``delay_max`` and ``reset_core`` on RTL,
        and every run on the synthesized netlist from three random starts and
-       all ones (sign-off's gatesim); the routed netlist is pending.
+       all ones (sign-off's gatesim), on the synthesized and the routed
+       netlists (run 4).
    * - DR-3
      - Sample port registers enabled by the registered valid load the invalid
        pair and lose the next one (valid 1, 0, 1).
@@ -53,14 +54,16 @@ Findings
      - high
      - No port register is gated. Holding port registers recirculate through
        a multiplexer, and the valid copies sit by their pin.
-     - Port-register skew after the clock tree, pending.
+     - Sign-off clocks check on the routed design (run 4): port registers
+       within 27.5 ps of the mean at every corner.
    * - DR-5
      - ``scan_en`` held in both modes leaves the shift-to-capture change
        untimed and the gated registers untimed in shift.
      - medium
      - ``scan_en`` is held by case analysis only in ``func``. It is a timed
        input in ``shift`` and in the flow's SDC.
-     - Sign-off timing in ``shift``, pending.
+     - Sign-off timing in ``shift`` at SS, TT and FF (run 4: setup +6.48 ns,
+       hold +7.7 ps) and the scan shift simulation of the routed netlist.
    * - DR-6
      - A reset tree of depth d keeps ``bvalid`` and ``rvalid`` high for d + 1
        cycles into ``aresetn``, and a short pulse lets an access complete and
@@ -75,7 +78,7 @@ Findings
      - medium
      - The delay-line column stands just east of a 20 um west strip, and the
        core is sized for 53% from the synthesized netlist.
-     - Floorplan check in CI and the placement density map.
+     - Floorplan check in CI (53.23% at 1.5:1) and the placement density map.
    * - DR-8
      - A one-stage preliminary metric takes about the whole period at SS.
      - medium
@@ -87,7 +90,7 @@ Findings
        60 ps.
      - medium
      - ``vd_gated_reg`` puts at most 32 flip-flops behind one strong gate.
-     - Sign-off clock-slew check, pending.
+     - Sign-off clocks check (run 4): 33.8 ps worst clock-pin slew at TT.
    * - DR-10
      - With the decision word registered before its write, the last write of
        a period meets the first merge read of the same bank.
@@ -145,10 +148,12 @@ Suspected items
        reset-tree register.
    * - The 350 ps insertion cap with a gate level at the leaves.
      - Shallow trees, gates at the leaves.
-     - Insertion-delay script after the clock tree, pending.
+     - Insertion-delay script and sign-off (run 4): 218 ps (clk) and 243 ps
+       (aclk) mean at SS.
    * - Hold padding between the two clock trees.
      - Both trees are built to one target.
-     - Sign-off hold at FF, pending.
+     - Sign-off hold at FF (run 4): +7.7 ps with 1,531 hold buffers, most on
+       scan paths.
    * - Loop errors reaching the front end two steps after the early
        decisions.
      - Stated in the interface document.

@@ -416,3 +416,10 @@ A macro read costs 240 ps of clock-to-output after its 10% derate, and the
 macros need 50 ps of setup. The samples have about 600 ps from the pin to
 their register after the 470 ps input budget, and a west output about 550 ps
 from its register to the pin.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit f7afe14, after the first routed design met
+timing at every corner in both modes. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and is made as an ECO.

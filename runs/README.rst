@@ -54,3 +54,14 @@ something follows the table.
      - not run
      - 9,029 (placed)
      - :doc:`002-trial-placement`
+   * - 4 first full pass
+     - ca8ea67
+     - 4
+     - GDS, whole sign-off
+     - +43.2 (extracted)
+     - 0
+     - +7.7 at FF
+     - 0
+     - 0 router, 83 deck
+     - 6,915.1 (final)
+     - :doc:`003-first-full-pass`
