@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 4
 include flow/Makefile
 include scripts/Makefile.checks
 
-.PHONY: all ci cases model_test function early signoff report_place
+.PHONY: all ci cases model_test function early signoff report_place figures
 
 all: place
 
@@ -36,3 +36,7 @@ OWN_CHECKS := check_x_reset check_floorplan check_utilization check_slvt check_c
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) -k $(OWN_CHECKS)
+
+# layout picture of the routed design
+figures: $(FLOW_BUILD)/6_final.odb
+	DATABASE=$< IMAGE=$(FLOW_BUILD)/reports/6_final_layout.png $(FLOW_ENV) $(OPENROAD) scripts/layout_picture.tcl
