@@ -118,3 +118,13 @@ check_floorplan: $(FLOW_BUILD)/3_place.odb
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
+
+# hand-off views: abstract, Liberty at SS and FF, netlist, GDS, SPEF and SDC
+.PHONY: views
+views: $(FLOW_BUILD)/views/pewter_vd_SS.lib $(FLOW_BUILD)/views/pewter_vd_FF.lib
+	cp $(FLOW_BUILD)/6_final_SS.spef $(FLOW_BUILD)/views/pewter_vd_SS.spef
+	cp $(FLOW_BUILD)/6_final_FF.spef $(FLOW_BUILD)/views/pewter_vd_FF.spef
+	cp constraints/func.sdc $(FLOW_BUILD)/views/pewter_vd.sdc
+
+$(FLOW_BUILD)/views/pewter_vd_%.lib: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/6_final_timing_%.txt $(FLOW_DIR)/views.tcl
+	$(call run_stage,7_views_$*,$(FLOW_ENV) CORNERS=$* $(OPENROAD) $(FLOW_DIR)/views.tcl)
