@@ -205,20 +205,25 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+
+# this offset puts a supply pair over the east traceback column, whose banks drew the worst drop
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 9.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# V6 and V7 want 78 nm between cuts and V8 114 nm, closer than pdngen packs its arrays
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# V6 and V7 want 78 nm between cuts and V8 114 nm, closer than pdngen packs its arrays.
+# the M5 to M8 stacks stop at eight rows, since their M6 pads must stay under 0.64 um tall (M6.W.2)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # the SRAMs get M5 straps across their M4 supply pins
-define_pdn_grid -name sram -macro -cells fakeram7_256x32 -halo [list $halo_x $halo_y $halo_x $halo_y]
+# the grid halo fills the gap between stacked SRAMs, else pdngen joins the core M5 stubs there with M8 slivers (M8.S.8)
+set sram_halo_y [expr {($upper_y - $stack_y - $macro_height) / 2}]
+define_pdn_grid -name sram -macro -cells fakeram7_256x32 -halo [list $halo_x $sram_halo_y $halo_x $sram_halo_y]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 pdngen
 
 # report
