@@ -40,7 +40,7 @@ Findings
      - Bench runs ``delay_min``, ``delay_max`` and ``reset_core`` on RTL,
        and every run on the synthesized netlist from three random starts and
        all ones (sign-off's gatesim), on the synthesized and the routed
-       netlists (run 4).
+       netlists (run 5).
    * - DR-3
      - Sample port registers enabled by the registered valid load the invalid
        pair and lose the next one (valid 1, 0, 1).
@@ -54,15 +54,15 @@ Findings
      - high
      - No port register is gated. Holding port registers recirculate through
        a multiplexer, and the valid copies sit by their pin.
-     - Sign-off clocks check on the routed design (run 4): port registers
-       within 27.5 ps of the mean at every corner.
+     - Sign-off clocks check on the routed design (run 5): port registers
+       within 26.4 ps of the mean at every corner.
    * - DR-5
      - ``scan_en`` held in both modes leaves the shift-to-capture change
        untimed and the gated registers untimed in shift.
      - medium
      - ``scan_en`` is held by case analysis only in ``func``. It is a timed
        input in ``shift`` and in the flow's SDC.
-     - Sign-off timing in ``shift`` at SS, TT and FF (run 4: setup +6.48 ns,
+     - Sign-off timing in ``shift`` at SS, TT and FF (run 5: setup +6.46 ns,
        hold +7.7 ps) and the scan shift simulation of the routed netlist.
    * - DR-6
      - A reset tree of depth d keeps ``bvalid`` and ``rvalid`` high for d + 1
@@ -90,7 +90,7 @@ Findings
        60 ps.
      - medium
      - ``vd_gated_reg`` puts at most 32 flip-flops behind one strong gate.
-     - Sign-off clocks check (run 4): 33.8 ps worst clock-pin slew at TT.
+     - Sign-off clocks check (run 5): 33.2 ps worst clock-pin slew at TT.
    * - DR-10
      - With the decision word registered before its write, the last write of
        a period meets the first merge read of the same bank.
@@ -148,11 +148,11 @@ Suspected items
        reset-tree register.
    * - The 350 ps insertion cap with a gate level at the leaves.
      - Shallow trees, gates at the leaves.
-     - Insertion-delay script and sign-off (run 4): 218 ps (clk) and 243 ps
+     - Insertion-delay script and sign-off (run 5): 219 ps (clk) and 243 ps
        (aclk) mean at SS.
    * - Hold padding between the two clock trees.
      - Both trees are built to one target.
-     - Sign-off hold at FF (run 4): +7.7 ps with 1,531 hold buffers, most on
+     - Sign-off hold at FF (run 5): +7.7 ps with 1,531 hold buffers, most on
        scan paths.
    * - Loop errors reaching the front end two steps after the early
        decisions.

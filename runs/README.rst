@@ -65,3 +65,14 @@ something follows the table.
      - 0 router, 83 deck
      - 6,915.1 (final)
      - :doc:`003-first-full-pass`
+   * - 5 grid rework, sign-off
+     - 01d76cf
+     - 4
+     - GDS, SIGNOFF PASS
+     - +40.5 (extracted)
+     - 0
+     - +7.7 at FF
+     - 0
+     - 0 router, 0 deck
+     - 6,915.1 (final)
+     - :doc:`004-grid-rework`
