@@ -1,5 +1,5 @@
 # clock figures
-# latencies in ps from the sign-off helper, per clock and corner, over every register of the clock
+# latencies in ps per clock and corner, over every register of the clock
 proc port_registers {} {
     set registers {}
     set inputs [get_ports -quiet {fe_* rst_n aresetn s_axi_*} -filter "direction == input"]

@@ -150,7 +150,7 @@ class CycleLevel(unittest.TestCase):
         self.assertEqual(results[1].data, 0x183018)
 
     def test_axi_reset_at_transfer_loses_write(self):
-        # issue 12, transfer at edge 18, update due at edge 20
+        # issued in cycle 12, transfer at edge 18, update due at edge 20
         drive = [row(0, 0, 0)] * 8 + [row(0, 1, 0)] * 8 + [row(0, 0, 0)] * 8 + [row(0, 1, 0)] * 30
         operations = [Operation(12, WRITE, 0x00, 0x112233, 0xF, 0),
                       Operation(38, READ, 0x00, 0, 0, 0)]
