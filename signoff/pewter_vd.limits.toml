@@ -89,3 +89,8 @@ max = 8
 figure = "early_latency_spread_cycles"
 value = "bench_max_early_latency_cycles - bench_min_early_latency_cycles"
 max = 0
+
+# outline at RTL freeze, 1.5:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18025
