@@ -61,7 +61,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.hash
 
 $(FLOW_BUILD)/3_place.hash: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	$(call hash_stamp,$(DONT_USE_CELLS),$(FLOW_BUILD)/2_floorplan.odb $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/place.tcl \
-		constraints/flow.sdc constraints/func.sdc)
+		scripts/port_registers.tcl constraints/flow.sdc constraints/func.sdc)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.hash
 	$(call run_stage,3_place,$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/place.tcl)

@@ -86,8 +86,105 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# port registers
+# The timing-driven placer pulls a port register towards its loads, up to 170 um from its pin for the
+# fe_valid copies. Each one is put on the free site nearest its pin and held there through global placement.
+source [file join [file dirname [info script]] .. scripts port_registers.tcl]
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set blocked {}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set margin_x [expr {[[$inst getMaster] isBlock] ? $halo_x : 0}]
+    set margin_y [expr {[[$inst getMaster] isBlock] ? $halo_y : 0}]
+    foreach row $rows {
+        set row_box [$row getBBox]
+        if {[$box yMin] - $margin_y < [$row_box yMax] && [$box yMax] + $margin_y > [$row_box yMin]} {
+            dict lappend blocked [$row_box yMin] [list [expr {[$box xMin] - $margin_x}] [expr {[$box xMax] + $margin_x}]]
+        }
+    }
+}
+
+proc free_spot {row x width blocked} {
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set spans [expr {[dict exists $blocked [$row_box yMin]] ? [dict get $blocked [$row_box yMin]] : {}}]
+    set origin [$row_box xMin]
+    set first [expr {$origin + $site * max(0, round(double($x - $width / 2 - $origin) / $site))}]
+    for {set step 0} {$step < 4000} {incr step} {
+        foreach candidate [list [expr {$first + $step * $site}] [expr {$first - $step * $site}]] {
+            if {$candidate < $origin || $candidate + $width > [$row_box xMax]} {
+                continue
+            }
+            set clear 1
+            foreach span $spans {
+                if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $candidate
+            }
+        }
+    }
+    return {}
+}
+
+set targets {}
+foreach pair [port_register_pairs $block] {
+    lassign $pair bterm inst
+    dict lappend targets [$inst getName] [pin_centre $bterm]
+}
+set port_register_count 0
+dict for {name pins} $targets {
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set px 0.0
+    set py 0.0
+    foreach pin $pins {
+        set px [expr {$px + [lindex $pin 0] / double([llength $pins])}]
+        set py [expr {$py + [lindex $pin 1] / double([llength $pins])}]
+    }
+    set best {}
+    foreach row $rows {
+        set row_box [$row getBBox]
+        set cy [expr {([$row_box yMin] + [$row_box yMax]) / 2.0}]
+        if {abs($cy - $py) > 15 * $dbu} {
+            continue
+        }
+        set x [free_spot $row $px $width $blocked]
+        if {$x eq {}} {
+            continue
+        }
+        set cost [expr {abs($x + $width / 2.0 - $px) + abs($cy - $py)}]
+        if {$best eq {} || $cost < [lindex $best 0]} {
+            set best [list $cost $x $row]
+        }
+    }
+    if {$best eq {}} {
+        error "place: no free site near the pin of $name"
+    }
+    lassign $best cost x row
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    dict lappend blocked [[$row getBBox] yMin] [list $x [expr {$x + $width}]]
+    incr port_register_count
+}
+puts "port registers placed by their pins: $port_register_count"
+
 # global placement
 global_placement -timing_driven -density 0.68 -pad_left 1 -pad_right 1
+
+# the port registers may move again in legalization, after resizing
+foreach name [dict keys $targets] {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 
 # spare cells
 # a group of gates every 25 um or so, inputs on a tie cell of its own, placed before legalization

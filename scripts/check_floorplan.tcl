@@ -142,6 +142,42 @@ foreach bterm [$block getBTerms] {
 }
 pass "$pin_count signal pins checked for side and layer"
 
+# port registers within 10 um of their pins
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_register_bound 10.0
+set largest {west 0.0 east 0.0 north 0.0 south 0.0}
+set worst {}
+set pairs [port_register_pairs $block]
+set far 0
+foreach pair $pairs {
+    lassign $pair bterm inst
+    set edge [pin_edge $bterm $block]
+    set distance [expr {[port_register_distance $bterm $inst] / $dbu}]
+    if {$distance > [dict get $largest $edge]} {
+        dict set largest $edge $distance
+        dict set worst $edge "[$inst getName] for [$bterm getName]"
+    }
+    if {$distance > $port_register_bound} {
+        if {$far < 5} {
+            miss [format "%s is %.2f um from its pin %s" [$inst getName] $distance [$bterm getName]]
+        }
+        incr far
+    }
+}
+if {$far > 5} {
+    miss "[expr {$far - 5}] more port registers beyond $port_register_bound um"
+}
+if {[llength $pairs] < 140} {
+    miss "[llength $pairs] port registers found, expected 149"
+}
+dict for {edge distance} $largest {
+    set where [expr {[dict exists $worst $edge] ? [dict get $worst $edge] : "none"}]
+    puts [format "     largest port-register distance, %-5s %6.2f um (%s)" $edge $distance $where]
+}
+if {!$far} {
+    pass "[llength $pairs] port registers within $port_register_bound um of their pins"
+}
+
 # routing layers, signals on M1 to M7 and the supply grid on M1, M2, M5, M8 and M9
 # metal between the cuts of a stacked via is no strap, so its fill and shapes under 1 um may lie on other layers
 set before $misses
@@ -173,7 +209,7 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         set decoder [odb::dbWireDecoder]
         $decoder begin $wire
-        while {[set opcode [$decoder next]] != 11} {
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
             set layer [$decoder getLayer]
             if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni $signal_layers} {
                 miss "net [$net getName] is routed on [$layer getName]"
