@@ -33,7 +33,7 @@ define run_stage
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/$(1).log
 endef
 
-.PHONY: synth floorplan place scan cts route final final_timing check_floorplan clean_flow FORCE
+.PHONY: synth floorplan place scan cts route final final_timing check_floorplan check_floorplan_final clean_flow FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -113,18 +113,39 @@ final_timing: $(FLOW_BUILD)/reports/6_final_timing_SS.txt $(FLOW_BUILD)/reports/
 $(FLOW_BUILD)/reports/6_final_timing_%.txt: $(FLOW_BUILD)/6_final.odb $(FLOW_DIR)/final_timing.tcl $(FLOW_DIR)/clocks.tcl
 	$(call run_stage,6_timing_$*,$(FLOW_ENV) CORNERS=$* $(OPENROAD) $(FLOW_DIR)/final_timing.tcl)
 
+# the platform's DRC deck over every window of the die, markers counted by rule
+PYTHON_EXE ?= /opt/eda/bin/python3
+DRC_JOBS ?= 5
+.PHONY: drc
+drc: $(FLOW_BUILD)/drc/summary.txt
+
+$(FLOW_BUILD)/drc/summary.txt: $(FLOW_BUILD)/6_final.gds scripts/drc_whole_die.py
+	$(call run_stage,6_drc,$(PYTHON_EXE) scripts/drc_whole_die.py $< --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
+		--out $(FLOW_BUILD)/drc --jobs $(DRC_JOBS))
+
 check_floorplan: $(FLOW_BUILD)/3_place.odb
 	$(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+
+check_floorplan_final: $(FLOW_BUILD)/6_final.odb
+	CHECK_DB=$< $(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
 
-# hand-off views: abstract, Liberty at SS and FF, netlist, GDS, SPEF and SDC
-.PHONY: views
-views: $(FLOW_BUILD)/views/pewter_vd_SS.lib $(FLOW_BUILD)/views/pewter_vd_FF.lib
-	cp $(FLOW_BUILD)/6_final_SS.spef $(FLOW_BUILD)/views/pewter_vd_SS.spef
-	cp $(FLOW_BUILD)/6_final_FF.spef $(FLOW_BUILD)/views/pewter_vd_FF.spef
-	cp constraints/func.sdc $(FLOW_BUILD)/views/pewter_vd.sdc
+# hand-off views: abstract, Liberty and SDC at SS and FF, netlist, GDS and SPEF, one session per corner and mode
+VIEWS_DIR = $(FLOW_BUILD)/views
+VIEWS_CORNERS = SS FF
 
-$(FLOW_BUILD)/views/pewter_vd_%.lib: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/6_final_timing_%.txt $(FLOW_DIR)/views.tcl
-	$(call run_stage,7_views_$*,$(FLOW_ENV) CORNERS=$* $(OPENROAD) $(FLOW_DIR)/views.tcl)
+.PHONY: views
+views: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pewter_vd_$(corner).lib $(VIEWS_DIR)/pewter_vd_shift_$(corner).sdc)
+	cp $(FLOW_BUILD)/6_final_SS.spef $(VIEWS_DIR)/pewter_vd_SS.spef
+	cp $(FLOW_BUILD)/6_final_FF.spef $(VIEWS_DIR)/pewter_vd_FF.spef
+
+# the func session also writes the func SDC, and at SS the abstract, netlist and GDS
+$(VIEWS_DIR)/pewter_vd_%.lib: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/6_final_timing_%.txt $(FLOW_DIR)/views.tcl \
+		constraints/func.sdc
+	$(call run_stage,7_views_$*,$(FLOW_ENV) CORNERS=$* VIEWS_MODE=func $(OPENROAD) $(FLOW_DIR)/views.tcl)
+
+$(VIEWS_DIR)/pewter_vd_shift_%.sdc: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/reports/6_final_timing_%.txt \
+		$(FLOW_DIR)/views.tcl constraints/shift.sdc
+	$(call run_stage,7_views_shift_$*,$(FLOW_ENV) CORNERS=$* VIEWS_MODE=shift $(OPENROAD) $(FLOW_DIR)/views.tcl)

@@ -52,3 +52,16 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each resp
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are word-aligned and address bits 1:0 are ignored, as the interface specifies"
+
+# hand-off views, committed under views/ and written again by make views
+[[rebuilt]]
+committed = "views/pewter_vd.lef"
+built = "build/flow/views/pewter_vd.lef"
+
+[[rebuilt]]
+committed = "views/pewter_vd_SS.lib"
+built = "build/flow/views/pewter_vd_SS.lib"
+
+[[rebuilt]]
+committed = "views/pewter_vd_FF.lib"
+built = "build/flow/views/pewter_vd_FF.lib"

@@ -112,10 +112,16 @@ module pewter_vd_tb;
     int          first_fd_cycle;
     int          last_fd_cycle;
     int          fd_seen;
+    int          compared [3];
+    int          mismatched [3];
+    int          fd_since_reset;
+    int          first_fd_pairs;
+    int          last_fd_pairs;
 
     // early latency at the pins
     int          sampled_high_run;
     int          pairs_accepted;
+    int          pairs_dropped;
     int          decisions_seen;
     int          latency_low;
     int          latency_high;
@@ -551,9 +557,12 @@ module pewter_vd_tb;
 
         if (valid) begin
             if (int'(line[63:32]) == cycle) begin
-                if ((value & mask) !== (line[23:0] & mask))
+                compared[stream]++;
+                if ((value & mask) !== (line[23:0] & mask)) begin
+                    mismatched[stream]++;
                     fail($sformatf("cycle %0d: %s %s, %s expected (line %0d)", cycle, stream_name(stream),
                                    value_text(stream, value), value_text(stream, line[23:0]), index));
+                end
                 next_line[stream]++;
             end else if (index < expected_count[stream]) begin
                 fail($sformatf("cycle %0d: %s valid with %s, but line %0d is due in cycle %0d", cycle,
@@ -602,8 +611,12 @@ module pewter_vd_tb;
             if (fd_valid === 1'b1) begin
                 if (fd_seen == 0)
                     first_fd_cycle = cycle;
+                if (fd_since_reset == 0)
+                    first_fd_pairs = pairs_accepted;
                 last_fd_cycle = cycle;
+                last_fd_pairs = pairs_accepted;
                 fd_seen++;
+                fd_since_reset++;
             end
         end
 
@@ -611,15 +624,21 @@ module pewter_vd_tb;
         if (core_reset_sampled(cycle)) begin
             sampled_high_run = 0;
             pairs_accepted = 0;
+            pairs_dropped = 0;
             decisions_seen = 0;
+            fd_since_reset = 0;
         end else begin
             sampled_high_run++;
             if (sampled_high_run >= 3 && line_at(cycle - 1)[29])
                 pairs_accepted++;
+            else if (sampled_high_run >= 3)
+                pairs_dropped++;
         end
     endtask
 
     task automatic report_end();
+        string prefix [3] = '{"pd", "le", "fd"};
+
         for (int stream = 0; stream < 3; stream++)
             if (next_line[stream] < expected_count[stream])
                 fail($sformatf("end: %0d %s lines from line %0d (cycle %0d) on were never seen",
@@ -642,7 +661,20 @@ module pewter_vd_tb;
             if (latency_low != latency_high)
                 fail($sformatf("end: early latency varied from %0d to %0d cycles", latency_low, latency_high));
             $display("FIGURE early_latency_cycles %0d", latency_high);
+            $display("MEASURED early_latency_min_cycles %0d", latency_low);
+            $display("MEASURED early_latency_max_cycles %0d", latency_high);
         end
+
+        // printed as MEASURED because the sign-off command records every FIGURE against runs/signoff.csv
+        $display("MEASURED valid_cycles %0d", pairs_accepted);
+        $display("MEASURED dropped_cycles %0d", pairs_dropped);
+        for (int stream = 0; stream < 3; stream++) begin
+            $display("MEASURED %s_compared %0d", prefix[stream], compared[stream]);
+            $display("MEASURED %s_mismatched %0d", prefix[stream], mismatched[stream]);
+        end
+        if (fd_since_reset >= 2)
+            $display("MEASURED final_bits_per_valid_cycle %.4f",
+                     2.0 * fd_since_reset / (last_fd_pairs - first_fd_pairs + 1));
 
         if (meta[5] == 32'd1) begin
             if (fd_seen < 2)
@@ -659,14 +691,20 @@ module pewter_vd_tb;
         for (int stream = 0; stream < 3; stream++) begin
             next_line[stream] = 0;
             held[stream] = '0;
+            compared[stream] = 0;
+            mismatched[stream] = 0;
         end
         core_checked = 1'b0;
         axi_checked = 1'b0;
         first_fd_cycle = 0;
         last_fd_cycle = 0;
         fd_seen = 0;
+        fd_since_reset = 0;
+        first_fd_pairs = 0;
+        last_fd_pairs = 0;
         sampled_high_run = 0;
         pairs_accepted = 0;
+        pairs_dropped = 0;
         decisions_seen = 0;
         latency_low = 1 << 30;
         latency_high = -1;
