@@ -30,11 +30,12 @@ ci: model_test check_x_reset function place check_floorplan early
 report_place: $(FLOW_BUILD)/3_place.odb
 	DATABASE=$< $(FLOW_ENV) $(OPENROAD) scripts/report_place_paths.tcl > $(FLOW_BUILD)/reports/3_place_worst_paths.txt
 
-# the whole sign-off: layout to GDS, then the signoff command and the own checks
-OWN_CHECKS := check_x_reset check_floorplan check_utilization check_slvt check_clock_tree check_scan
+# the whole sign-off: layout to GDS, whole-die DRC and views, then the signoff command and the own checks
+OWN_CHECKS := check_x_reset check_floorplan check_floorplan_final check_utilization check_slvt check_clock_tree \
+	check_scan check_views stall_run
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j 8
+signoff: final drc views
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record
 	$(MAKE) -k $(OWN_CHECKS)
 
 # layout picture of the routed design

@@ -384,6 +384,16 @@ area. Data flows west to east:
   (MY and R0), with the traceback logic and the ``fd_`` pins between them;
 - the register file sits under the AXI pins on the north edge.
 
+Every port register lies within 10 um of its pin, measured from the pin's
+centre to the cell's centre along x and y. The wire between them then adds
+at most a tenth of the 30 ps port window at SS: the BUFx4 that drives an
+input pin has about 1.3 kOhm of output resistance at SS, and 10 um of M4 or
+M5 adds about 1.9 fF and 0.2 kOhm, which gives under 3 ps. The placement
+stage puts each port register on the free site nearest its pin and holds it
+there through global placement, and the floorplan check fails on a register
+beyond the bound. The two AXI ready inputs have no register of their own
+and are exempt.
+
 Macros are placed in R0 or MY only, on the site grid and on an 8-row grid in
 y so that their pins meet M4 tracks, with halos of 2.0 by 1.08 um. Pins are
 on M4 on the west and east edges and on M5 on the north and south edges, with
