@@ -41,6 +41,7 @@ def make_windows(gds, folder, size, margin, start):
 
 
 def run_deck(deck, path):
+    path = path.resolve()
     report = path.with_suffix(".lyrdb")
     log = path.with_suffix(".log")
     with open(log, "w") as output:
