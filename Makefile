@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 4
 include flow/Makefile
 include scripts/Makefile.checks
 
-.PHONY: all ci cases model_test function early signoff report_place figures
+.PHONY: all ci cases model_test function early signoff report_place report_valid_copies figures
 
 all: place
 
@@ -30,11 +30,15 @@ ci: model_test check_x_reset function place check_floorplan early
 report_place: $(FLOW_BUILD)/3_place.odb
 	DATABASE=$< $(FLOW_ENV) $(OPENROAD) scripts/report_place_paths.tcl > $(FLOW_BUILD)/reports/3_place_worst_paths.txt
 
+# fe_valid port registers and the paths and clock-gate enables they drive, at SS
+report_valid_copies: $(FLOW_BUILD)/6_final.odb
+	$(FLOW_ENV) FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) scripts/report_valid_copies.tcl > $(FLOW_BUILD)/reports/6_valid_copies.txt
+
 # the whole sign-off: layout to GDS, whole-die DRC and views, then the signoff command and the own checks
 OWN_CHECKS := check_x_reset check_floorplan check_floorplan_final check_utilization check_slvt check_clock_tree \
 	check_scan check_views stall_run
 
-signoff: final drc views
+signoff: final drc views report_valid_copies
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record
 	$(MAKE) -k $(OWN_CHECKS)
 
