@@ -6,7 +6,8 @@ read_db $results/5_route.odb
 set block [ord::get_db_block]
 
 # filler
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the SLVT cells that timing repair may swap in take fillers of their own implant
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
