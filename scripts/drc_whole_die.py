@@ -11,6 +11,9 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as kdb
 
+# rules that look further than the window margin; their markers in a window are listed, not judged
+REACH_UM = {"ACTIVE.LUP.1": 30.0}
+
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:e-?\d+)?")
 
 
@@ -122,7 +125,9 @@ def main():
              f"{'rule':24} {'markers':>8}  first place (um)"]
     for rule, count in sorted(counts.items()):
         x, y = places[rule][0]
-        lines.append(f"{rule:24} {count:8d}  ({x:.3f}, {y:.3f})")
+        judged = "" if REACH_UM.get(rule, 0.0) <= arguments.margin else \
+            f"  NOT JUDGED: the rule reaches {REACH_UM[rule]:g} um, beyond the margin"
+        lines.append(f"{rule:24} {count:8d}  ({x:.3f}, {y:.3f}){judged}")
     (arguments.out / "summary.txt").write_text("\n".join(lines) + "\n")
     with open(arguments.out / "markers.tsv", "w") as table:
         for rule in sorted(places):
