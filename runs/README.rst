@@ -76,3 +76,14 @@ something follows the table.
      - 0 router, 0 deck
      - 6,915.1 (final)
      - :doc:`004-grid-rework`
+   * - 6 port registers at their pins
+     - 333ce75, e8bcfaa
+     - 4
+     - GDS, SIGNOFF PASS
+     - +44.3 (extracted)
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0 router, 0 deck
+     - 6,927.3 (final)
+     - :doc:`005-port-registers`

@@ -1,0 +1,321 @@
+Pewter-VD integration
+=====================
+
+Pewter-VD is delivered as the hard macro ``pewter_vd``, a flat ASAP7 block
+that contains its six ``fakeram7_256x32`` macros. The SoC places two
+instances, one per actuator. Each instance has its own clock, reset, AXI4-Lite,
+scan and supply pins. Every figure below names the run it was measured in, as
+listed in the Pewter-VD runs table, and coordinates are in um from the lower
+left corner of the outline in R0.
+
+Outline and pins
+----------------
+
+=====================  =====================================================  ======
+item                   value                                                  run
+=====================  =====================================================  ======
+outline                164.43 by 109.62 um                                    5
+core                   157.95 by 105.30 um, origin at (3.24, 2.16)            5
+signal pins            167, on M4 (west and east) and M5 (north and south)    5
+supply pins            ``VDD`` and ``VSS``, 14 straps each, on M9             5
+signal routing         M2 to M7 (209 um of it on M7)                          5
+=====================  =====================================================  ======
+
+Pin shapes are 0.024 um wide and 0.192 um deep, on the 0.048 um tracks of
+their layer.
+
+=====  =====  ====================  ==================================================================
+edge   layer  span                  pins in order (south to north, west to east)
+=====  =====  ====================  ==================================================================
+west   M4     y = 24.83 to 84.83    ``le_baseline``, ``le_gain``, ``le_timing``, ``le_valid``,
+                                    ``fe_sample0``, ``fe_valid``, ``fe_sample1``, ``pd_decision``,
+                                    ``pd_valid``
+east   M4     y = 53.82 to 55.79    ``fd_data[0]``, ``fd_data[1]``, ``fd_valid``
+north  M5     x = 12.20 to 152.22   write channels and ``aresetn``, then ``aclk`` at x = 82.24, then
+                                    the read channels
+south  M5     x = 68.22 to 94.24    ``rst_n``, ``scan_en``, ``scan_in[7:0]``, then ``clk`` at
+                                    x = 82.24, then ``scan_out[7:0]``
+=====  =====  ====================  ==================================================================
+
+Orientation
+~~~~~~~~~~~
+
+The instance may be placed in R0, MX, MY or R180. A rotation by 90 degrees is
+not allowed, because ASAP7 gates and cell rows run in one direction only and
+the edge pins would lie on layers that run along their edge (M4 is horizontal,
+M5 vertical). MY puts the front-end pins on the east edge and the ``fd_`` pins
+on the west, and MX puts the AXI pins on the south edge and the clock, reset
+and scan pins on the north.
+
+The M9 supply pins span the core height and are centred on the outline in y,
+so MX maps every strap onto itself and R0 and MX share one supply pattern. MY
+and R180 mirror the pattern in x, which moves the straps and puts ``VDD`` west
+of ``VSS`` in each pair (see Supply). The outline is not a whole number of
+0.048 um tracks in either direction, so a mirrored instance needs its own
+placement offset to bring its pins onto the SoC's M4 and M5 tracks. Mirroring
+changes no figure of the block itself. The block was signed off in R0.
+
+Halo and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M9, and the LVTN and LVTP implant layers, over
+the whole outline, so the SoC can route over the block only on the Pad layer.
+M8 and M9 carry only the supply mesh inside the block, but no abstract with
+routing channels on them has been written.
+
+Every shape of the block lies inside its outline, and its cells stand at least
+3.24 um (west and east) and 2.16 um (north and south) inside it, so the block
+needs no halo for its own rules. The SoC should keep its cells clear of the
+pin spans so that its router reaches each pin on the pin's layer. No width has
+been chosen or checked for that keep-out.
+
+Supply
+------
+
+The block is fed only through its M9 pins. M1 and M2 rails follow the cell
+rows, vertical M5 straps join them and reach the SRAMs' M4 supply pins, and a
+mesh of horizontal M8 and vertical M9 straps spreads the supply over the die.
+
+=====  ======  =====  ========================================================  ===========
+layer  width   pitch  strap centre lines (k counts the pairs)                   use
+=====  ======  =====  ========================================================  ===========
+M5     0.12    5.4    vertical, over the core, 2.7 um pitch over the SRAMs      internal
+M8     1.6     10.8   ``VSS`` y = 6.16 + 10.8 k, ``VDD`` y = 9.36 + 10.8 k,     internal
+                      k = 0 to 9
+M9     1.6     10.8   ``VSS`` x = 12.64 + 10.8 k, ``VDD`` x = 15.84 + 10.8 k,   pins
+                      k = 0 to 13, from y = 2.151 to 107.469
+=====  ======  =====  ========================================================  ===========
+
+The straps of a pair are 1.6 um apart. ``flow/floorplan.tcl`` sets the offsets
+from the core origin (M8 4.0 um, M9 9.4 um), and the M9 offset puts a supply
+pair over the east traceback column. In MY and R180 the M9 centre lines move
+to ``VDD`` x = 8.19 + 10.8 k and ``VSS`` x = 11.39 + 10.8 k.
+
+The SoC grid connects to all 28 M9 straps, either with its own M9 straps laid
+exactly over them or with Pad straps crossing them through V9 vias.
+
+IR drop
+~~~~~~~
+
+The static drop was analysed at SS (0.63 V) with the cells at the activity of
+the workload run and each SRAM taken at 1.0 mW. On that run the block draws
+39.33 mW at SS (run 5). Power and drop are estimates (see Estimates).
+
+=====  ================  ======================  ======
+rail   drop              worst point             run
+=====  ================  ======================  ======
+VDD    0.61% (3.85 mV)   (134.9, 55.9)           5
+VSS    0.72% (4.52 mV)   (137.4, 55.1)           5
+=====  ================  ======================  ======
+
+Run 4, with M8 and M9 at a 21.6 um pitch, had 2.41% on ``VDD``.
+
+The sign-off configuration names no supply source, so the analysis held each
+of the 14 M9 straps of a rail at the ideal supply along its whole length. The
+0.72% therefore holds only for an SoC grid that feeds every strap along its
+length. A sparser feed makes the block's own drop larger and must be analysed
+at the SoC level with the block's layout.
+
+In a hierarchy the drops of the levels add, so the 2% limit is shared out
+between them. The block was signed off against the whole 2%. If the block
+keeps its measured 0.72%, the SoC grid may drop at most 1.28% from its supply
+to the block's M9 pins.
+
+Clocks
+------
+
+``clk`` (1,176 ps) and ``aclk`` (2,352 ps in the constraints, 2,353 ps
+allowed) come from one source at exactly 2:1, and the SoC delivers ``aclk``
+divided, rising with every second ``clk`` edge. The block was signed off with
+both pins rising together and with 35 ps setup and 8 ps hold uncertainty. An
+offset between the two pins is not covered by that sign-off.
+
+Port budgets count from the mean clock arrival at the registers. The front end
+and the sync-mark and ECC block exchange data with the block every cycle
+without synchronizers, so the SoC must clock its registers on those paths at
+the ``clk`` pin's arrival plus the block's mean, at every corner, and its AXI
+master likewise for ``aclk``. The cap is 350 ps on both clocks.
+
+=====  ======  ===================  ==========================  ======
+clock  corner  mean insertion (ps)  port registers from mean    run
+=====  ======  ===================  ==========================  ======
+clk    SS      219.1                15.5 ps                     5
+clk    TT      162.9                13.6 ps                     5
+clk    FF      131.2                13.0 ps                     5
+aclk   SS      242.8                6.9 ps                      5
+aclk   TT      179.0                5.2 ps                      5
+aclk   FF      142.0                4.7 ps                      5
+=====  ======  ===================  ==========================  ======
+
+Arrivals are taken midway between the early and late arrival with the 5%
+derates, over the flip-flops of each clock (SRAMs and clock gates excluded).
+At SS the latest ``clk`` register is at 245.5 ps and the latest ``aclk``
+register at 249.8 ps. Port registers must lie within 30 ps of the mean. In the
+shift mode, where every register counts as a port register, the largest
+distance is 26.4 ps. These figures come from the sign-off clocks check. The
+clock report in ``runs/reports/cts_clocks.txt`` is taken before routing, with
+ideal data wires, and reads higher.
+
+Port timing
+-----------
+
+Every port has a register next to its pin, except ``s_axi_bready`` and
+``s_axi_rready`` (see the Ports section of the Pewter-VD interface document).
+The budgets below are the part of the cycle given to the SoC, from
+``constraints/func.sdc``, and they count from a clock edge taken at the
+block's mean arrival. An input must be stable at the pin from its budget after
+such an edge until the next one. An output is stable at the pin from its
+budget before such an edge until that edge. Minimum delays are 0 on every
+port.
+
+=======================================  =====  =========  =========
+ports                                    clock  input      output
+=======================================  =====  =========  =========
+``fe_*``, ``rst_n``                      clk    470 ps
+``pd_*``, ``le_*``                       clk               529 ps
+``fd_*``                                 clk               470 ps
+``s_axi_*``, ``aresetn``                 aclk   1,176 ps   1,176 ps
+``scan_in[6:0]``, ``scan_out[6:0]``      clk    470 ps     470 ps
+``scan_in[7]``, ``scan_out[7]``          aclk   470 ps     470 ps
+``scan_en``                              clk    held at 0
+=======================================  =====  =========  =========
+
+On this side of the boundary the block met timing at every corner in both
+modes, with +40.5 ps setup at SS and +7.7 ps hold at FF over all paths
+(run 5).
+
+For the SoC's own timing the Liberty views take the place of these budgets.
+``make views`` writes them at SS and FF, one OpenROAD session per corner, from
+the routed database with that corner's SPEF, the ``func`` constraints and
+propagated clocks. Their arcs count from the clock pin and include the block's
+tree, which ``clk`` and ``aclk`` carry as minimum and maximum clock tree
+paths. The clock ports have no driving cell in the model, so the SoC times its
+own driver and wire to them. Input setup and hold are single values at the
+slew of the constraints' ``BUFx4_ASAP7_75t_L`` driver, and output delays are
+tables over load. The model has no arc on ``scan_en`` and no shift mode.
+
+Reset and start-up
+------------------
+
+``rst_n`` (``clk``) and ``aresetn`` (``aclk``) are active low, synchronous
+and registered at their pins, and must arrive synchronized to their own clock.
+Each must be held low for at least 4 cycles of its running clock, and each
+acts on its own domain alone.
+
+===========  =======================================  =========================================
+reset        resets                                   keeps running
+===========  =======================================  =========================================
+``rst_n``    the detector, including fill, traceback  register file and AXI port, transfers
+             counters and the ``DELAY`` it uses       continue
+``aresetn``  register file and AXI port, a transfer   the detector, which takes the reset
+             in progress is abandoned                 targets and coefficients
+===========  =======================================  =========================================
+
+The Resets section of the Pewter-VD interface document gives edge by edge what
+each port shows and when it accepts a transfer again. ``DELAY`` is read only
+when ``rst_n`` ends, so a start-up that sets it releases ``aresetn`` first,
+writes ``DELAY``, the targets and the coefficients, and then releases
+``rst_n``. Pairs are accepted from the second ``clk`` edge after the edge
+that samples ``rst_n`` high. SRAM contents need no initialization, because every
+stage after the delay line holds its reset value until real data reaches it.
+In the four-state reset run no control output was unknown after reset (run 5).
+
+Register access
+---------------
+
+The register map, reset values and access rules are in the Registers and
+AXI4-Lite timing sections of the Pewter-VD interface document, and a write's
+effect on traffic in its Configuration during traffic section. The slave
+decodes ``s_axi_awaddr[7:0]`` and ``s_axi_araddr[7:0]``, so each instance needs
+a 256-byte window of its own. The macro is built with NUM_CLASSES 4, so the
+last mapped offset is ``0x1C``, and every other offset answers SLVERR.
+
+Scan
+----
+
+Every flip-flop is an ASAP7 scan flip-flop on one of eight chains, seven on
+``clk`` and one on ``aclk``. Chain *n* runs from ``scan_in[n]`` to
+``scan_out[n]``. The SDFH cell has only an inverted output, so a chain with an
+odd number of flip-flops inverts.
+
+======  ======  ==================  ===================  ===========  =======  ======
+chain   clock   in                  out                  flip-flops   inverts  run
+======  ======  ==================  ===================  ===========  =======  ======
+0 to 3  clk     ``scan_in[3:0]``    ``scan_out[3:0]``    501 each     yes      5
+4 to 6  clk     ``scan_in[6:4]``    ``scan_out[6:4]``    502 each     no       5
+7       aclk    ``scan_in[7]``      ``scan_out[7]``      265          yes      5
+======  ======  ==================  ===================  ===========  =======  ======
+
+The shift mode (``constraints/shift.sdc``) runs ``clk`` and ``aclk`` from the
+tester at 10 ns (100 MHz) with aligned edges, so ``aclk`` is not divided
+while shifting. ``scan_en`` is timed against ``clk`` with 3,000 ps maximum
+and 0 minimum input delay. The scan ports and every functional port have
+2,000 ps in and out. Shift timing was met with +6.46 ns setup at SS (run 5),
+and a shift through all eight chains of the routed netlist passed (run 5).
+
+``scan_en`` drives every scan enable and every clock gate's test enable
+through a three-level buffer tree of about 340 ps (run 4). While it is high
+the SRAMs' chip enables are held low. The SRAMs are on no chain and have no
+test logic of their own. In the ``func`` mode ``scan_en`` must be held at 0.
+
+Views
+-----
+
+``make views`` writes the hand-off views to ``build/flow/views/`` from the
+flow's final database, one OpenROAD session per corner and mode. The
+abstract and the two Liberty models are also committed under ``views/``,
+and the sign-off run holds them equal to the ones just built.
+
+==========  ======================================================  =================================================
+view        files                                                   source
+==========  ======================================================  =================================================
+abstract    ``pewter_vd.lef``                                       ``write_abstract_lef -bloat_occupied_layers``
+Liberty     ``pewter_vd_SS.lib``, ``pewter_vd_FF.lib``              ``write_timing_model``, one session per corner
+netlist     ``pewter_vd.v``                                         ``write_verilog`` of the final database
+GDS         ``pewter_vd.gds``                                       the streamed layout
+SPEF        ``pewter_vd_SS.spef``, ``pewter_vd_FF.spef``            the flow's extraction
+SDC, func   ``pewter_vd_func_SS.sdc``, ``pewter_vd_func_FF.sdc``    ``constraints/func.sdc``, port delays as numbers
+SDC, shift  ``pewter_vd_shift_SS.sdc``, ``pewter_vd_shift_FF.sdc``  ``constraints/shift.sdc``, port delays as numbers
+==========  ======================================================  =================================================
+
+
+The constraints of the repository count the port delays from the mean
+clock arrival at the port registers, which only a session holding the
+block's layout can compute. The hand-off SDC for each mode and corner gives
+them as plain numbers against the clock ports instead: the corner's late
+arrival at the reference register is added to each maximum delay, and the
+early arrival to each minimum delay. It sources nothing and names no
+internal pin. The clock ports have no driving cell in the Liberty models or
+the hand-off SDC, because the SoC's tree drives them.
+
+ASAP7 has one extraction rule set, so the SS and FF SPEF carry the same
+parasitics. The GDS holds the six ``fakeram7_256x32`` instances as empty
+cells, because the platform has no layout for them.
+
+Estimates
+---------
+
+``fakeram7_256x32`` has a single typical Liberty view, which the flow and
+sign-off use at SS, TT and FF alike, and the constraints give it a 10% derate,
+twice that of the other cells. The setup and hold margins of paths into and
+out of the six macros rest on it and are estimates, as are the power and the
+IR drop. No port path passes through a macro, so the port budgets, the
+insertion delays and the Liberty arcs of the block do not rest on that view.
+
+Known weaknesses
+----------------
+
+- The worst FF hold path, with the margin given under Port timing, starts at
+  ``s_axi_wdata[11]``, whose minimum input delay is 0 (run 5). Write data that
+  changes before the block's mean ``aclk`` arrival eats directly into it.
+- There are 1,531 hold buffers (run 5), most on the ``scan_in`` and
+  ``scan_en`` paths because their minimum input delay is 0.
+- The ``aclk`` tree arrives later than the ``clk`` tree (23.7 ps at SS in the
+  insertion table), so the SoC has a different target for each clock.
+- Only two of the ten ``fe_valid`` port-register copies stand by their pin
+  (near x = 15 um). The others are placed at x = 42 to 142 um (run 5), so the
+  ``fe_valid`` input wire crosses much of the die. Port timing and
+  port-register skew pass.
+- The DRC deck ran on a sample of the die's windows, and no whole-die run of
+  the full deck was made (run 5). The SoC's full-chip check will be the first
+  on the whole block.
