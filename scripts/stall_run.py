@@ -65,16 +65,17 @@ if rate > 1 / 8:
 if not netlist.is_file():
     fail(f"{netlist} not found")
 
-# cell models: the kit's combinational cells renamed from RVT to LVT, and the scan check's flip-flops
+# cell models: the kit's combinational cells renamed from RVT to LVT and to SLVT, and the scan check's flip-flops
 # the flip-flops lose their 100 ps clock-to-output, so the netlist runs with zero delay; Verilator settles the
 # whole clock tree before any flip-flop loads, so they do not race as they would in Icarus
 work.mkdir(parents=True, exist_ok=True)
 cells = work / "cells.v"
 with cells.open("w") as out:
-    for group in ("AO", "INVBUF", "OA", "SIMPLE"):
-        for source in sorted(stdcell.glob(f"asap7sc7p5t_{group}_RVT_TT_*.v")):
-            out.write(source.read_text().replace("_ASAP7_75t_R", "_ASAP7_75t_L"))
-    out.write((stdcell / "empty.v").read_text().replace("_ASAP7_75t_R", "_ASAP7_75t_L"))
+    for flavour in ("_ASAP7_75t_L", "_ASAP7_75t_SL"):
+        for group in ("AO", "INVBUF", "OA", "SIMPLE"):
+            for source in sorted(stdcell.glob(f"asap7sc7p5t_{group}_RVT_TT_*.v")):
+                out.write(source.read_text().replace("_ASAP7_75t_R", flavour))
+        out.write((stdcell / "empty.v").read_text().replace("_ASAP7_75t_R", flavour))
     out.write("`timescale 1ns/1ps\n")
     flops = re.findall(r"^module SDFH.*?^endmodule", (root / "scripts/scan_cells.v").read_text(), re.S | re.M)
     out.write("\n".join(flops).replace("<= #0.1 ", "<= ") + "\n")
