@@ -14,11 +14,11 @@ Outline and pins
 =====================  =====================================================  ======
 item                   value                                                  run
 =====================  =====================================================  ======
-outline                164.43 by 109.62 um                                    5
-core                   157.95 by 105.30 um, origin at (3.24, 2.16)            5
-signal pins            167, on M4 (west and east) and M5 (north and south)    5
-supply pins            ``VDD`` and ``VSS``, 14 straps each, on M9             5
-signal routing         M2 to M7 (209 um of it on M7)                          5
+outline                164.43 by 109.62 um                                    7
+core                   157.95 by 105.30 um, origin at (3.24, 2.16)            7
+signal pins            167, on M4 (west and east) and M5 (north and south)    7
+supply pins            ``VDD`` and ``VSS``, 14 straps each, on M9             7
+signal routing         M2 to M7 (99 um of it on M7)                           7
 =====================  =====================================================  ======
 
 Pin shapes are 0.024 um wide and 0.192 um deep, on the 0.048 um tracks of
@@ -99,26 +99,26 @@ IR drop
 
 The static drop was analysed at SS (0.63 V) with the cells at the activity of
 the workload run and each SRAM taken at 1.0 mW. On that run the block draws
-39.33 mW at SS (run 5). Power and drop are estimates (see Estimates).
+39.49 mW at SS (run 7). Power and drop are estimates (see Estimates).
 
 =====  ================  ======================  ======
 rail   drop              worst point             run
 =====  ================  ======================  ======
-VDD    0.61% (3.85 mV)   (134.9, 55.9)           5
-VSS    0.72% (4.52 mV)   (137.4, 55.1)           5
+VDD    0.74% (4.68 mV)   (160.9, 55.9)           7
+VSS    0.87% (5.46 mV)   (27.5, 8.1)             7
 =====  ================  ======================  ======
 
 Run 4, with M8 and M9 at a 21.6 um pitch, had 2.41% on ``VDD``.
 
 The sign-off configuration names no supply source, so the analysis held each
 of the 14 M9 straps of a rail at the ideal supply along its whole length. The
-0.72% therefore holds only for an SoC grid that feeds every strap along its
+0.87% therefore holds only for an SoC grid that feeds every strap along its
 length. A sparser feed makes the block's own drop larger and must be analysed
 at the SoC level with the block's layout.
 
 In a hierarchy the drops of the levels add, so the 2% limit is shared out
 between them. The block was signed off against the whole 2%. If the block
-keeps its measured 0.72%, the SoC grid may drop at most 1.28% from its supply
+keeps its measured 0.87%, the SoC grid may drop at most 1.13% from its supply
 to the block's M9 pins.
 
 Clocks
@@ -139,28 +139,31 @@ master likewise for ``aclk``. The cap is 350 ps on both clocks.
 =====  ======  ===================  ==========================  ======
 clock  corner  mean insertion (ps)  port registers from mean    run
 =====  ======  ===================  ==========================  ======
-clk    SS      219.1                15.5 ps                     5
-clk    TT      162.9                13.6 ps                     5
-clk    FF      131.2                13.0 ps                     5
-aclk   SS      242.8                6.9 ps                      5
-aclk   TT      179.0                5.2 ps                      5
-aclk   FF      142.0                4.7 ps                      5
+clk    SS      218.0                21.5 ps                     7
+clk    TT      162.2                16.3 ps                     7
+clk    FF      130.6                13.4 ps                     7
+aclk   SS      237.9                6.6 ps                      7
+aclk   TT      175.2                5.4 ps                      7
+aclk   FF      138.8                5.0 ps                      7
 =====  ======  ===================  ==========================  ======
 
 Arrivals are taken midway between the early and late arrival with the 5%
 derates, over the flip-flops of each clock (SRAMs and clock gates excluded).
-At SS the latest ``clk`` register is at 245.5 ps and the latest ``aclk``
-register at 249.8 ps. Port registers must lie within 30 ps of the mean. In the
-shift mode, where every register counts as a port register, the largest
-distance is 26.4 ps. These figures come from the sign-off clocks check. The
-clock report in ``runs/reports/cts_clocks.txt`` is taken before routing, with
+At SS the latest ``clk`` register is at 238.7 ps and the latest ``aclk``
+register at 245.3 ps on the same midway measure, and 257.4 ps and 262.8 ps
+as late arrivals with the derate (the project's clock-tree check). Port
+registers must lie within 30 ps of the mean. In the shift mode, where every
+register counts as a port register, the largest distance is 25.8 ps. The
+means and port-register distances come from the sign-off clocks check. The
+clock report in ``runs/reports/cts_clocks.txt`` (run 5) is taken before routing, with
 ideal data wires, and reads higher.
 
 Port timing
 -----------
 
-Every port has a register next to its pin, except ``s_axi_bready`` and
-``s_axi_rready`` (see the Ports section of the Pewter-VD interface document).
+Every port has a register within 10 um of its pin (5.29 um at most, run
+7), except ``s_axi_bready`` and ``s_axi_rready`` (see the Ports section of the
+Pewter-VD interface document).
 The budgets below are the part of the cycle given to the SoC, from
 ``constraints/func.sdc``, and they count from a clock edge taken at the
 block's mean arrival. An input must be stable at the pin from its budget after
@@ -181,8 +184,8 @@ ports                                    clock  input      output
 =======================================  =====  =========  =========
 
 On this side of the boundary the block met timing at every corner in both
-modes, with +40.5 ps setup at SS and +7.7 ps hold at FF over all paths
-(run 5).
+modes, with +43.8 ps setup at SS and +4.3 ps hold at FF over all paths
+(run 7).
 
 For the SoC's own timing the Liberty views take the place of these budgets.
 ``make views`` writes them at SS and FF, one OpenROAD session per corner, from
@@ -218,7 +221,7 @@ writes ``DELAY``, the targets and the coefficients, and then releases
 ``rst_n``. Pairs are accepted from the second ``clk`` edge after the edge
 that samples ``rst_n`` high. SRAM contents need no initialization, because every
 stage after the delay line holds its reset value until real data reaches it.
-In the four-state reset run no control output was unknown after reset (run 5).
+In the four-state reset run no control output was unknown after reset (run 7).
 
 Register access
 ---------------
@@ -241,17 +244,17 @@ odd number of flip-flops inverts.
 ======  ======  ==================  ===================  ===========  =======  ======
 chain   clock   in                  out                  flip-flops   inverts  run
 ======  ======  ==================  ===================  ===========  =======  ======
-0 to 3  clk     ``scan_in[3:0]``    ``scan_out[3:0]``    501 each     yes      5
-4 to 6  clk     ``scan_in[6:4]``    ``scan_out[6:4]``    502 each     no       5
-7       aclk    ``scan_in[7]``      ``scan_out[7]``      265          yes      5
+0 to 3  clk     ``scan_in[3:0]``    ``scan_out[3:0]``    501 each     yes      7
+4 to 6  clk     ``scan_in[6:4]``    ``scan_out[6:4]``    502 each     no       7
+7       aclk    ``scan_in[7]``      ``scan_out[7]``      265          yes      7
 ======  ======  ==================  ===================  ===========  =======  ======
 
 The shift mode (``constraints/shift.sdc``) runs ``clk`` and ``aclk`` from the
 tester at 10 ns (100 MHz) with aligned edges, so ``aclk`` is not divided
 while shifting. ``scan_en`` is timed against ``clk`` with 3,000 ps maximum
 and 0 minimum input delay. The scan ports and every functional port have
-2,000 ps in and out. Shift timing was met with +6.46 ns setup at SS (run 5),
-and a shift through all eight chains of the routed netlist passed (run 5).
+2,000 ps in and out. Shift timing was met with +6.43 ns setup at SS (run 7),
+and a shift through all eight chains of the routed netlist passed (run 7).
 
 ``scan_en`` drives every scan enable and every clock gate's test enable
 through a three-level buffer tree of about 340 ps (run 4). While it is high
@@ -305,17 +308,18 @@ insertion delays and the Liberty arcs of the block do not rest on that view.
 Known weaknesses
 ----------------
 
-- The worst FF hold path, with the margin given under Port timing, starts at
-  ``s_axi_wdata[11]``, whose minimum input delay is 0 (run 5). Write data that
-  changes before the block's mean ``aclk`` arrival eats directly into it.
-- There are 1,531 hold buffers (run 5), most on the ``scan_in`` and
-  ``scan_en`` paths because their minimum input delay is 0.
-- The ``aclk`` tree arrives later than the ``clk`` tree (23.7 ps at SS in the
-  insertion table), so the SoC has a different target for each clock.
-- Only two of the ten ``fe_valid`` port-register copies stand by their pin
-  (near x = 15 um). The others are placed at x = 42 to 142 um (run 5), so the
-  ``fe_valid`` input wire crosses much of the die. Port timing and
-  port-register skew pass.
-- The DRC deck ran on a sample of the die's windows, and no whole-die run of
-  the full deck was made (run 5). The SoC's full-chip check will be the first
-  on the whole block.
+- The worst FF hold path has 4.3 ps of margin and ends on a delay-line
+  SRAM's write-data pin, so it rests on the SRAM's typical-only view (run 7).
+  Every minimum input delay is 0, so an input that changes before the
+  block's mean clock arrival eats directly into its hold margin.
+- There are 1,628 hold buffers (run 7), most on the scan and input paths,
+  whose minimum input delay is 0.
+- The ``aclk`` tree arrives later than the ``clk`` tree (19.9 ps at SS
+  in the insertion table), so the SoC has a different target for each clock.
+- The whole-die DRC of the block does not judge ACTIVE.LUP.1, whose 30 um
+  reach exceeds the 1 um margin of its windows. The sign-off command's tap
+  distance check passes, and the SoC's full-chip deck is the first to judge
+  the rule over the whole block.
+- Routing does not repeat exactly between two builds of one commit, so a
+  rebuilt block has slightly different Liberty figures (run 6 against run 7:
+  up to about 1.6 ps). The committed views are those of run 7.

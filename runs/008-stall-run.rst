@@ -9,8 +9,9 @@ on the RTL and on a routed netlist (``CHECK_NETLIST``, by default
 ``6_final.v`` of the flow's build folder) and fails on any output that differs
 from the model, on a latency that varies or differs from the workload's, and
 on fewer than two final bits per valid cycle. The figures below are from the
-routed netlist of run 5 (``build/flow_run5/6_final.v``, commit 01d76cf) and
-must be repeated on the final netlist.
+routed netlist of run 7 (``build/flow/6_final.v`` of the clean checkout,
+commit 53e851c), where ``make signoff`` ran the target among the own
+checks; run 5's netlist gave the same figures.
 
 Stall pattern
 -------------
@@ -48,12 +49,13 @@ valid cycle between the first and the last ``fd_valid``. They are not
 ``FIGURE`` lines because the sign-off command records every figure against
 ``runs/signoff.csv``. With these prints the sign-off command's design, bench,
 gatesim and record checks passed on run 5 (a copy of the configuration
-pointing at ``build/flow_run5``).
+pointing at ``build/flow_run5``), and the whole sign-off run of run 7
+passed with them.
 
 Results
 -------
 
-Every figure was the same on the RTL and in all four netlist starts::
+Every figure was the same on the RTL and in all four netlist starts (run 7)::
 
     design   start    case      bench  valid  dropped  pd compared  le compared  fd compared  mismatched pd/le/fd  early latency  bits/valid
     rtl      zeros    workload  pass   2499   0        2492/2492    2490/2490    1359/1359    0/0/0                8 to 8         2.0000
@@ -63,7 +65,7 @@ Every figure was the same on the RTL and in all four netlist starts::
     stall_run: pass
 
 ==================================  ==================  ==================
-figure (run 5 netlist)              ``workload``        ``stalls``
+figure (run 7 netlist)              ``workload``        ``stalls``
 ==================================  ==================  ==================
 valid cycles                        2,499               2,451
 dropped cycles                      0                   349

@@ -87,3 +87,25 @@ something follows the table.
      - 0 router, 0 deck
      - 6,927.3 (final)
      - :doc:`005-port-registers`
+   * - 7 clean checkout, ``make signoff``
+     - 9cab8e1 to 53e851c
+     - 4
+     - GDS, SIGNOFF PASS
+     - +43.8 (extracted)
+     - 0
+     - +4.3 at FF
+     - 0
+     - 0 router, 0 deck
+     - 6,927.3 (final)
+     - :doc:`007-clean-checkout`, :doc:`006-whole-die-drc`, :doc:`008-stall-run`
+   * - 8 release 1.0
+     - 53e851c
+     - 4
+     - ``signoff run --release`` on run 7
+     - +43.8 (extracted)
+     - 0
+     - +4.3 at FF
+     - 0
+     - 0 router, 0 deck
+     - 6,927.3 (final)
+     - :doc:`009-release`
