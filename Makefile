@@ -28,20 +28,35 @@ ci: model_test check_x_reset function place check_floorplan early
 
 # worst placed paths at SS with the func constraints
 report_place: $(FLOW_BUILD)/3_place.odb
-	DATABASE=$< $(FLOW_ENV) $(OPENROAD) scripts/report_place_paths.tcl > $(FLOW_BUILD)/reports/3_place_worst_paths.txt
+	$(FLOW_ENV) DATABASE=$< $(OPENROAD) scripts/report_place_paths.tcl > $(FLOW_BUILD)/reports/3_place_worst_paths.txt
 
 # fe_valid port registers and the paths and clock-gate enables they drive, at SS
 report_valid_copies: $(FLOW_BUILD)/6_final.odb
 	$(FLOW_ENV) FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) scripts/report_valid_copies.tcl > $(FLOW_BUILD)/reports/6_valid_copies.txt
 
+# hold buffers by class of path, and the worst FF hold slack on SRAM input pins and elsewhere in each mode
+.PHONY: report_hold
+report_hold: $(FLOW_BUILD)/reports/6_hold.txt
+
+$(FLOW_BUILD)/reports/6_hold.txt: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/reports/6_final_timing_FF.txt \
+		scripts/hold_buffers.tcl scripts/report_hold_split.tcl constraints/func.sdc constraints/shift.sdc
+	{ $(FLOW_ENV) HOLD_DB=$(FLOW_BUILD)/4_cts.odb $(OPENROAD) scripts/hold_buffers.tcl && \
+	  $(FLOW_ENV) HOLD_DB=$< $(OPENROAD) scripts/hold_buffers.tcl && \
+	  for mode in func shift; do \
+	    $(FLOW_ENV) HOLD_DB=$< HOLD_SPEF=$(FLOW_BUILD)/6_final_FF.spef HOLD_MODE=$$mode CORNERS=FF \
+	      $(OPENROAD) scripts/report_hold_split.tcl || exit 1; \
+	  done; } > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $@.log > $@
+	cat $@
+
 # the whole sign-off: layout to GDS, whole-die DRC and views, then the signoff command and the own checks
 OWN_CHECKS := check_x_reset check_floorplan check_floorplan_final check_utilization check_slvt check_clock_tree \
-	check_scan check_views stall_run
+	check_scan check_views stall_run check_hold
 
-signoff: final drc views report_valid_copies
+signoff: final drc views report_valid_copies report_hold
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record
 	$(MAKE) -k $(OWN_CHECKS)
 
 # layout picture of the routed design
 figures: $(FLOW_BUILD)/6_final.odb
-	DATABASE=$< IMAGE=$(FLOW_BUILD)/reports/6_final_layout.png $(FLOW_ENV) $(OPENROAD) scripts/layout_picture.tcl
+	$(FLOW_ENV) DATABASE=$< IMAGE=$(FLOW_BUILD)/reports/6_final_layout.png $(OPENROAD) scripts/layout_picture.tcl

@@ -14,7 +14,10 @@ CLOCK_PERIOD ?= 1176
 ABC_SCRIPT ?=
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-FLOW_ENV = QT_QPA_PLATFORM=offscreen TOP=$(TOP) RESULTS_DIR=$(FLOW_BUILD) REPORTS_DIR=$(FLOW_BUILD)/reports \
+# The tools run in a fixed environment, not the caller's: OpenROAD's mirroring step breaks ties by the process's
+# memory layout, which the environment's size shifts, so a shell and CI gave layouts one cell apart.
+FLOW_ENV = env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/nonexistent LANG=C.UTF-8 \
+	QT_QPA_PLATFORM=offscreen TOP=$(TOP) RESULTS_DIR=$(FLOW_BUILD) REPORTS_DIR=$(FLOW_BUILD)/reports \
 	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 OPENROAD = openroad -no_init -exit -threads 4
 
@@ -74,7 +77,7 @@ $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.hash
 	$(call run_stage,3_scan,$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/scan.tcl)
 
 $(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_scan.odb FORCE
-	$(call hash_stamp,$(DONT_USE_CELLS),$(FLOW_BUILD)/3_scan.odb $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl \
+	$(call hash_stamp,$(DONT_USE_CELLS),$(FLOW_BUILD)/3_scan.odb $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/scan_order.tcl \
 		constraints/flow.sdc constraints/func.sdc)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
@@ -127,7 +130,7 @@ check_floorplan: $(FLOW_BUILD)/3_place.odb
 	$(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
 check_floorplan_final: $(FLOW_BUILD)/6_final.odb
-	CHECK_DB=$< $(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+	$(FLOW_ENV) CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)

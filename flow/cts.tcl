@@ -192,6 +192,68 @@ foreach clock {clk aclk} {
     }
 }
 
+# SRAM clock branches
+# The SRAM's hold time is 50 ps on a typical-only view, while its reads had over 500 ps of setup slack at SS, so
+# the SRAMs are clocked ahead of the flops, on a branch of their own near the top of clk's tree. Each SRAM's tap
+# is followed up the tree to the net below the buffer at the clock port; the SRAMs under one buffer on that net
+# share a branch buffer placed beside it, which drives their own buffers. The top net sees one more input and no
+# long wire, and the SRAMs' path is two buffers shorter than the flops'.
+proc sram_arrival {sram corner} {
+    foreach cell [get_cells -hierarchical *u_macro] {
+        if {[sta::sta_to_db_inst $cell] eq $sram} {
+            set pin [get_pins -of_objects $cell -filter "name == clk"]
+        }
+    }
+    return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner] * 1e12}]
+}
+
+# the root net and, under it, the first-level net that each SRAM's tap hangs from
+set branches {}
+foreach sram $srams {
+    set buffer [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
+    set net [[$buffer findITerm A] getNet]
+    set first ""
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        if {[llength [$upper getBTerms]]} {
+            break
+        }
+        set first [$driver getInst]
+        set root_net $upper
+        set net $upper
+    }
+    if {$first eq ""} {
+        error "cts: no first-level buffer above [$sram getName]"
+    }
+    dict lappend branches $first $buffer
+}
+set index 0
+dict for {first buffers} $branches {
+    set branch [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clkbuf_sram_branch_$index]
+    set net [odb::dbNet_create $block clk_sram_branch_$index]
+    $net setSigType CLOCK
+    [$branch findITerm A] connect $root_net
+    [$branch findITerm Y] connect $net
+    foreach buffer $buffers {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+    }
+    lassign [$first getLocation] x y
+    $branch setLocation [expr {$x + 2 * $dbu}] $y
+    $branch setPlacementStatus PLACED
+    puts "clkbuf_sram_branch_$index from [$root_net getName] by [$first getName], [llength $buffers] SRAMs"
+    incr index
+}
+estimate_parasitics -placement
+set mean [expr {[dict get [lindex [::clock_arrival::measure clk] 2] SS] * 1e12}]
+foreach sram $srams {
+    puts [format "%s clock %.1f ps at SS, clk mean %.1f ps" [$sram getName] [sram_arrival $sram SS] $mean]
+}
+
 # port registers
 # each leaf that clocks a port register more than 10 ps off the mean is resized to bring its port registers
 # nearest the mean at every corner
@@ -267,6 +329,11 @@ while {1} {
 set clock_file $reports/4_cts_clocks.txt
 file delete $clock_file
 clock_report $clock_file "after the tree, ideal data wires"
+
+# scan chains stitched again from the tree, before hold repair
+source [file join [file dirname [info script]] scan_order.tcl]
+::scan_order::reorder $block $reports
+estimate_parasitics -placement
 
 detailed_placement
 estimate_parasitics -placement
