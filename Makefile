@@ -40,8 +40,10 @@ report_hold: $(FLOW_BUILD)/reports/6_hold.txt
 
 $(FLOW_BUILD)/reports/6_hold.txt: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/reports/6_final_timing_FF.txt \
 		scripts/hold_buffers.tcl scripts/report_hold_split.tcl constraints/func.sdc constraints/shift.sdc
-	{ $(FLOW_ENV) HOLD_DB=$(FLOW_BUILD)/4_cts.odb $(OPENROAD) scripts/hold_buffers.tcl && \
-	  $(FLOW_ENV) HOLD_DB=$< $(OPENROAD) scripts/hold_buffers.tcl && \
+	{ $(FLOW_ENV) HOLD_DB=$(FLOW_BUILD)/4_cts.odb HOLD_NAMES_OUT=$(FLOW_BUILD)/reports/4_cts_hold_names.txt \
+	    $(OPENROAD) scripts/hold_buffers.tcl && \
+	  $(FLOW_ENV) HOLD_DB=$< HOLD_TREE_NAMES=$(FLOW_BUILD)/reports/4_cts_hold_names.txt \
+	    $(OPENROAD) scripts/hold_buffers.tcl && \
 	  for mode in func shift; do \
 	    $(FLOW_ENV) HOLD_DB=$< HOLD_SPEF=$(FLOW_BUILD)/6_final_FF.spef HOLD_MODE=$$mode CORNERS=FF \
 	      $(OPENROAD) scripts/report_hold_split.tcl || exit 1; \

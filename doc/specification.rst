@@ -360,7 +360,15 @@ Scan
 ----
 
 Every flip-flop is replaced by an ASAP7 scan flip-flop after synthesis. Eight
-chains are stitched by placement, seven on ``clk`` and one on ``aclk``.
+chains, seven on ``clk`` and one on ``aclk``, are stitched after placement
+and stitched again once the clock tree is built, from the tree: the
+flip-flops of one leaf buffer or clock gate follow each other, and a chain
+passes from one such group to the next in falling order of clock arrival at
+FF, so that a hop between groups runs from a later clock to an earlier one.
+Among the groups whose arrivals lie within 4 ps of the latest left, the
+nearest is taken next, which shortens the scan wire for at most 4 ps of
+skew against a hop. The ``clk`` chains differ in length by at most one
+flip-flop; each keeps its ports and its place in the south-edge pin order.
 ``scan_in`` and ``scan_out`` are in the RTL, with ``scan_out`` tied low until
 stitching. In the ``shift`` mode the macros' chip enable is held low by
 ``scan_en``.
@@ -426,6 +434,17 @@ A macro read costs 240 ps of clock-to-output after its 10% derate, and the
 macros need 50 ps of setup. The samples have about 600 ps from the pin to
 their register after the 470 ps input budget, and a west output about 550 ps
 from its register to the pin.
+
+Hold margins. Sign-off times hold with 8 ps of uncertainty at every corner.
+The macro's timing view is typical-only, so a path into a macro input (write
+data, address, write enable, chip enable) needs a hold margin of its own at
+FF: at least 20 ps of slack on every macro input pin, against at least 5 ps
+on every other endpoint, in both modes. The constraints that timing repair
+reads give the macros' clock pins 24 ps of hold uncertainty instead of 8, and
+repair pads every path to 10 ps beyond its constraint. The macros are clocked
+ahead of the flip-flops from a branch near the top of the ``clk`` tree, since
+their 50 ps hold time sets their inputs' hold and their reads have over
+500 ps of setup slack at SS. The sign-off constraints are not changed.
 
 RTL freeze
 ----------

@@ -142,6 +142,101 @@ foreach clock {clk aclk} {
 }
 estimate_parasitics -placement
 
+# leaves behind a macro
+# A leaf whose parent lies on the other side of a macro column is reached by a wire around or over the column,
+# which global routing can lengthen several times over where the tracks over the macro are taken (a west-edge
+# leaf once got a 130 um path and 137 ps of slew at FF). Such leaves get a parent of their own at the same
+# level: a buffer driven from their old parent's input net, placed beside the nearest buffer that drives
+# other leaves and reaches them on an L-shaped path without crossing a macro, at most 20 um further from them
+# than their old parent.
+proc crosses_macro {x1 y1 x2 y2 boxes} {
+    foreach path [list [list $x1 $y1 $x2 $y1 $x2 $y2] [list $x1 $y1 $x1 $y2 $x2 $y2]] {
+        lassign $path ax ay bx by cx cy
+        set blocked 0
+        foreach box $boxes {
+            lassign $box xl yl xh yh
+            # the horizontal and the vertical leg of the path
+            foreach {sx sy ex ey} [list $ax $ay $bx $by $bx $by $cx $cy] {
+                if {max($sx, $ex) > $xl && min($sx, $ex) < $xh && max($sy, $ey) > $yl && min($sy, $ey) < $yh} {
+                    set blocked 1
+                }
+            }
+        }
+        if {!$blocked} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set macro_boxes {}
+foreach sram $srams {
+    set box [$sram getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set index 0
+foreach clock {clk aclk} {
+    set leaves [tree_leaves $block $clock]
+    set parents {}
+    foreach leaf $leaves {
+        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set parents [$driver getInst] 1
+        }
+    }
+    set parents [dict keys $parents]
+    # the leaves to move, by old parent and by the buffer that they are to sit beside
+    set moves {}
+    foreach leaf $leaves {
+        set parent [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+        lassign [$leaf getLocation] lx ly
+        lassign [$parent getLocation] px py
+        if {![crosses_macro $px $py $lx $ly $macro_boxes]} {
+            continue
+        }
+        set best ""
+        set limit [expr {abs($px - $lx) + abs($py - $ly) + 20 * $dbu}]
+        foreach candidate $parents {
+            if {$candidate eq $parent} {
+                continue
+            }
+            lassign [$candidate getLocation] cx cy
+            if {[crosses_macro $cx $cy $lx $ly $macro_boxes]} {
+                continue
+            }
+            set distance [expr {abs($cx - $lx) + abs($cy - $ly)}]
+            if {$distance <= $limit && ($best eq "" || $distance < $best_distance)} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "[$leaf getName]: its parent [$parent getName] lies behind a macro, and no buffer nearby reaches it"
+            continue
+        }
+        dict lappend moves [list $parent $best] $leaf
+    }
+    dict for {key moved} $moves {
+        lassign $key parent beside
+        set name clkbuf_detour_${index}_$clock
+        set buffer [odb::dbInst_create $block [$parent getMaster] $name]
+        set net [odb::dbNet_create $block clknet_detour_${index}_$clock]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        foreach leaf $moved {
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect $net
+        }
+        lassign [$beside getLocation] x y
+        $buffer setLocation $x [expr {$y + [[$beside getMaster] getHeight]}]
+        $buffer setPlacementStatus PLACED
+        puts "$name beside [$beside getName], from the input of [$parent getName]: [join [lmap leaf $moved {$leaf getName}] {, }]"
+        incr index
+    }
+}
+estimate_parasitics -placement
+
 # register latencies in ps at every corner, grouped by the buffer that drives them
 proc latencies_by_leaf {clock} {
     set leaves {}

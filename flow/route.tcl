@@ -30,8 +30,10 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # repair on global-route parasitics
+# Setup is repaired to 15 ps over the constraint: the routed, extracted slack has come out 30 to 40 ps above
+# the global-route estimate, and the release is held to +40 ps at SS.
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -setup -repair_tns 100 -setup_margin 15
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

@@ -11,6 +11,10 @@ namespace eval scan_order {
     # pieces whose clocks lie within this many ps of the latest left are taken in order of distance, which
     # shortens the scan wire and costs a crossing at most this much hold slack
     variable window 4.0
+    # a flop whose paths at SS have less slack than this at the tree stage drives an SI further away than
+    # hop_length through a buffer beside it, so that the scan wire does not load its functional net
+    variable critical 150.0
+    variable hop_length 10.0
 }
 
 proc ::scan_order::centre {inst} {
@@ -143,10 +147,13 @@ proc ::scan_order::pieces {groups count} {
 proc ::scan_order::reorder {block reports} {
     variable clock_chains
     variable window
+    variable critical
+    variable hop_length
     set dbu [$block getDbUnitsPerMicron]
 
     # clock arrival of every scan flop at FF and SS, and its leaf
     set arrival {}
+    set sta_cells {}
     set groups {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         set by_leaf {}
@@ -156,6 +163,7 @@ proc ::scan_order::reorder {block reports} {
                 continue
             }
             dict set arrival $inst [dict map {corner seconds} $corners {expr {$seconds * 1e12}}]
+            dict set sta_cells $inst [$pin instance]
             dict lappend by_leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] $inst
         }
         dict set groups $clock $by_leaf
@@ -305,7 +313,39 @@ proc ::scan_order::reorder {block reports} {
             dict set orders $index $order
         }
     }
+
+    # long hops from flops on near-critical paths get a buffer beside the launching flop
+    set hop_buffers 0
+    dict for {index order} $orders {
+        foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
+            lassign [centre $launch] lx ly
+            lassign [centre $capture] cx cy
+            if {abs($lx - $cx) + abs($ly - $cy) <= $hop_length * $dbu} {
+                continue
+            }
+            set qn [get_pins -of_objects [dict get $sta_cells $launch] -filter "name == QN"]
+            set slack [get_property $qn slack_max]
+            if {$slack eq "" || $slack eq "INF" || $slack >= $critical} {
+                continue
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+                scan_hop_buffer_$hop_buffers]
+            set net [odb::dbNet_create $block scan_hop_$hop_buffers]
+            [$buffer findITerm A] connect [[$launch findITerm QN] getNet]
+            [$buffer findITerm Y] connect $net
+            [$capture findITerm SI] disconnect
+            [$capture findITerm SI] connect $net
+            $buffer setLocation $lx $ly
+            $buffer setPlacementStatus PLACED
+            puts [format "scan_hop_buffer_%d after %s (%.1f ps at SS), %.1f um to the next SI" $hop_buffers \
+                [$launch getName] $slack [expr {double(abs($lx - $cx) + abs($ly - $cy)) / $dbu}]]
+            incr hop_buffers
+        }
+    }
+
     puts $report ""
+    puts $report [format "hops over %.0f um from a flop with under %.0f ps of setup slack at SS, buffered: %d" \
+        $hop_length $critical $hop_buffers]
     puts $report [format "flop to flop scan length %.0f um, was %.0f um; scan buffers removed: %d" \
         [expr {double($new_length) / $dbu}] [expr {double($old_length) / $dbu}] $removed]
     puts $report "worst crossing: the least hold gain of a crossing from its clock skew at FF (positive is a gain)"

@@ -14,9 +14,24 @@ placement section of the DEF are byte-equal to run 6's, and so are the 1,558
 and 70 hold buffers of the clock-tree and route stages. Routing did not
 repeat. The first global route already differs (441,689 vias against
 441,699, 352,820 um against 352,827 um of estimated wire), and detailed
-routing, which starts from it, ends with other wires. OpenROAD's routers are
-not deterministic here at a fixed thread count, so the extracted timing moves
-by a few picoseconds between two builds of the same commit.
+routing, which starts from it, ends with other wires.
+
+Correction (run 9). This record first put the difference down to the
+routers. It lies earlier, in the clock-tree stage's database: the
+mirroring step at the end of that stage (``optimize_mirroring``) flipped
+15,470 cells in run 6 and 15,469 in run 7, from byte-equal inputs at the
+same thread count, so the two routes started from placements one cell
+orientation apart. A later legalization flipped that cell back, which is
+why the final DEFs agree. The step's choice between equal moves follows the
+process's memory layout, which the environment's size shifts: the same
+stage run again gave run 7's database with the shell's environment and
+run 6's with a reduced one, and a two-minute mirroring test on one database
+gave 15,468, 15,469, 15,470 or 15,471 flips as only the environment or the
+working folder changed, the same count every time for the same ones. Run 6
+was built from a shell with fewer variables than run 7's clone. The later
+clean build of commit 9b5be2a, from a shell like run 7's, repeated run 7
+exactly. Since commit 05f1d1f the flow runs its tools in a fixed
+environment; the working folder still takes part.
 
 The Liberty models that the views step wrote therefore differ from the ones
 committed from run 6, and the sign-off run would have failed its
@@ -122,8 +137,9 @@ the placer, and runs 6 and 7 hold them at their pins (see the run 6 record),
 which costs 33 ps after placement, adds 97 hold buffers and 12.2 um2 of
 cells, and moves the worst FF hold path off the AXI inputs. Runs 6 and 7
 read the same flow files at the same thread counts. Their synthesis,
-placement, clock tree, repair and final netlist are identical; their routed
-wires are not, and every difference between their columns comes from that:
+placement, repair and final netlist are identical; one cell's orientation
+after the clock-tree stage and hence their routed wires are not (see the
+correction above), and every difference between their columns comes from that:
 a few picoseconds of slack, 9 um of wire, 56 DRC markers of the stock
 classes, and the Liberty models, which is why run 7's views were committed.
 

@@ -6,7 +6,9 @@
 #   scan hop      it ends only on SI pins of scan flip-flops
 #   scan and logic  it ends on SI pins and on other pins
 #   functional    every other path
-# Usage: HOLD_DB=<database> openroad -no_init -exit scripts/hold_buffers.tcl
+# HOLD_NAMES_OUT writes the buffers' names to a file. Given such a file of the clock-tree stage as
+# HOLD_TREE_NAMES, the buffers added after that stage (at global route) are counted by class as well.
+# Usage: HOLD_DB=<database> [HOLD_NAMES_OUT=<file>] [HOLD_TREE_NAMES=<file>] openroad -no_init -exit scripts/hold_buffers.tcl
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -69,8 +71,20 @@ proc source {inst} {
     error "hold_buffers: loop behind [$inst getName]"
 }
 
+set tree_names {}
+if {[info exists ::env(HOLD_TREE_NAMES)]} {
+    set channel [open $::env(HOLD_TREE_NAMES)]
+    foreach name [split [read $channel] \n] {
+        if {$name ne ""} {
+            dict set tree_names $name 1
+        }
+    }
+    close $channel
+}
 set classes {"input port" 0 "SRAM pin" 0 "scan hop" 0 "scan and logic" 0 "functional" 0}
+set later {"input port" 0 "SRAM pin" 0 "scan hop" 0 "scan and logic" 0 "functional" 0}
 set total 0
+set names {}
 foreach inst [$block getInsts] {
     if {![is_hold $inst]} {
         continue
@@ -102,9 +116,26 @@ foreach inst [$block getInsts] {
         set class "functional"
     }
     dict incr classes $class
+    lappend names [$inst getName]
+    if {[dict size $tree_names] && ![dict exists $tree_names [$inst getName]]} {
+        dict incr later $class
+    }
+}
+if {[info exists ::env(HOLD_NAMES_OUT)]} {
+    set channel [open $::env(HOLD_NAMES_OUT) w]
+    puts $channel [join $names \n]
+    close $channel
 }
 puts "hold buffers in $::env(HOLD_DB)"
-dict for {class count} $classes {
-    puts [format "  %-16s %6d" $class $count]
+if {[dict size $tree_names]} {
+    puts [format "  %-16s %6s %12s" class all "after tree"]
+    dict for {class count} $classes {
+        puts [format "  %-16s %6d %12d" $class $count [dict get $later $class]]
+    }
+    puts [format "  %-16s %6d %12d" total $total [tcl::mathop::+ {*}[dict values $later]]]
+} else {
+    dict for {class count} $classes {
+        puts [format "  %-16s %6d" $class $count]
+    }
+    puts [format "  %-16s %6d" total $total]
 }
-puts [format "  %-16s %6d" total $total]
