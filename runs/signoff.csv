@@ -1,16 +1,16 @@
 name,figure,value
 pewter_vd,bench_early_latency_cycles,8
 pewter_vd,bench_throughput_gbps,1.7007
-pewter_vd,cell_area_um2,6927.31
+pewter_vd,cell_area_um2,6858.04
 pewter_vd,core_area_um2,16632.1
 pewter_vd,die_area_um2,18024.8
 pewter_vd,early_latency_spread_cycles,0
 pewter_vd,excepted_endpoints,0
 pewter_vd,exceptions,1
-pewter_vd,hold_slack_ns,0.004303
+pewter_vd,hold_slack_ns,0.008122
 pewter_vd,period_ns,1.176
-pewter_vd,power_mw,39.4893
-pewter_vd,setup_slack_ns,0.043838
+pewter_vd,power_mw,39.4331
+pewter_vd,setup_slack_ns,0.054655
 pewter_vd,synth_cells,53447
 pewter_vd,timed_endpoints,19818
-pewter_vd,wire_length_um,273186
+pewter_vd,wire_length_um,277359
