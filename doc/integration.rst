@@ -14,11 +14,11 @@ Outline and pins
 =====================  =====================================================  ======
 item                   value                                                  run
 =====================  =====================================================  ======
-outline                164.43 by 109.62 um                                    7
-core                   157.95 by 105.30 um, origin at (3.24, 2.16)            7
-signal pins            167, on M4 (west and east) and M5 (north and south)    7
-supply pins            ``VDD`` and ``VSS``, 14 straps each, on M9             7
-signal routing         M2 to M7 (99 um of it on M7)                           7
+outline                164.43 by 109.62 um                                    10
+core                   157.95 by 105.30 um, origin at (3.24, 2.16)            10
+signal pins            167, on M4 (west and east) and M5 (north and south)    10
+supply pins            ``VDD`` and ``VSS``, 14 straps each, on M9             10
+signal routing         M2 to M7 (185 um of it on M7)                          10
 =====================  =====================================================  ======
 
 Pin shapes are 0.024 um wide and 0.192 um deep, on the 0.048 um tracks of
@@ -99,13 +99,13 @@ IR drop
 
 The static drop was analysed at SS (0.63 V) with the cells at the activity of
 the workload run and each SRAM taken at 1.0 mW. On that run the block draws
-39.49 mW at SS (run 7). Power and drop are estimates (see Estimates).
+39.43 mW at SS (run 10). Power and drop are estimates (see Estimates).
 
 =====  ================  ======================  ======
 rail   drop              worst point             run
 =====  ================  ======================  ======
-VDD    0.74% (4.68 mV)   (160.9, 55.9)           7
-VSS    0.87% (5.46 mV)   (27.5, 8.1)             7
+VDD    0.78% (4.91 mV)   (27.3, 8.4)             10
+VSS    0.98% (6.17 mV)   (27.3, 8.1)             10
 =====  ================  ======================  ======
 
 Run 4, with M8 and M9 at a 21.6 um pitch, had 2.41% on ``VDD``.
@@ -139,30 +139,41 @@ master likewise for ``aclk``. The cap is 350 ps on both clocks.
 =====  ======  ===================  ==========================  ======
 clock  corner  mean insertion (ps)  port registers from mean    run
 =====  ======  ===================  ==========================  ======
-clk    SS      218.0                21.5 ps                     7
-clk    TT      162.2                16.3 ps                     7
-clk    FF      130.6                13.4 ps                     7
-aclk   SS      237.9                6.6 ps                      7
-aclk   TT      175.2                5.4 ps                      7
-aclk   FF      138.8                5.0 ps                      7
+clk    SS      216.0                22.5 ps                     10
+clk    TT      160.9                17.3 ps                     10
+clk    FF      129.7                14.4 ps                     10
+aclk   SS      239.4                7.3 ps                      10
+aclk   TT      176.5                6.3 ps                      10
+aclk   FF      139.9                5.9 ps                      10
 =====  ======  ===================  ==========================  ======
 
 Arrivals are taken midway between the early and late arrival with the 5%
 derates, over the flip-flops of each clock (SRAMs and clock gates excluded).
-At SS the latest ``clk`` register is at 238.7 ps and the latest ``aclk``
-register at 245.3 ps on the same midway measure, and 257.4 ps and 262.8 ps
-as late arrivals with the derate (the project's clock-tree check). Port
-registers must lie within 30 ps of the mean. In the shift mode, where every
-register counts as a port register, the largest distance is 25.8 ps. The
-means and port-register distances come from the sign-off clocks check. The
-clock report in ``runs/reports/cts_clocks.txt`` (run 5) is taken before routing, with
-ideal data wires, and reads higher.
+At SS the latest ``clk`` register is at 238.9 ps and the latest ``aclk``
+register at 247.4 ps on the same midway measure, and 257.5 ps and 265.2 ps
+as late arrivals with the derate (the project's clock-tree check, run 10).
+Port registers must lie within 30 ps of the mean. In the shift mode, where
+every register counts as a port register, the largest distance is 22.8 ps.
+The means and port-register distances come from the sign-off clocks check
+of run 10. The clock report in ``runs/reports/cts_clocks.txt`` (run 10) is
+taken before routing, with placement-estimated wires, and reads higher.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The six SRAMs are clocked ahead of the flip-flops, from a branch near the
+top of the ``clk`` tree, because their 50 ps hold time sets their inputs'
+hold while their reads have hundreds of picoseconds of setup slack. Their
+clock pins arrive 142.8 to 160.8 ps at SS and 91.8 to 108.8 ps at FF (run 10), against the
+flip-flops' means in the table above. Paths into an SRAM input have at least
+20 ps of hold slack at FF by the flow's constraints; the worst is +26.8 ps
+(run 10).
 
 Port timing
 -----------
 
 Every port has a register within 10 um of its pin (5.29 um at most, run
-7), except ``s_axi_bready`` and ``s_axi_rready`` (see the Ports section of the
+10), except ``s_axi_bready`` and ``s_axi_rready`` (see the Ports section of the
 Pewter-VD interface document).
 The budgets below are the part of the cycle given to the SoC, from
 ``constraints/func.sdc``, and they count from a clock edge taken at the
@@ -184,8 +195,8 @@ ports                                    clock  input      output
 =======================================  =====  =========  =========
 
 On this side of the boundary the block met timing at every corner in both
-modes, with +43.8 ps setup at SS and +4.3 ps hold at FF over all paths
-(run 7).
+modes, with +54.7 ps setup at SS and +8.1 ps hold at FF over all paths
+(run 10).
 
 For the SoC's own timing the Liberty views take the place of these budgets.
 ``make views`` writes them at SS and FF, one OpenROAD session per corner, from
@@ -221,7 +232,7 @@ writes ``DELAY``, the targets and the coefficients, and then releases
 ``rst_n``. Pairs are accepted from the second ``clk`` edge after the edge
 that samples ``rst_n`` high. SRAM contents need no initialization, because every
 stage after the delay line holds its reset value until real data reaches it.
-In the four-state reset run no control output was unknown after reset (run 7).
+In the four-state reset run no control output was unknown after reset (run 10).
 
 Register access
 ---------------
@@ -244,17 +255,27 @@ odd number of flip-flops inverts.
 ======  ======  ==================  ===================  ===========  =======  ======
 chain   clock   in                  out                  flip-flops   inverts  run
 ======  ======  ==================  ===================  ===========  =======  ======
-0 to 3  clk     ``scan_in[3:0]``    ``scan_out[3:0]``    501 each     yes      7
-4 to 6  clk     ``scan_in[6:4]``    ``scan_out[6:4]``    502 each     no       7
-7       aclk    ``scan_in[7]``      ``scan_out[7]``      265          yes      7
+0 to 3  clk     ``scan_in[3:0]``    ``scan_out[3:0]``    501 each     yes      10
+4 to 6  clk     ``scan_in[6:4]``    ``scan_out[6:4]``    502 each     no       10
+7       aclk    ``scan_in[7]``      ``scan_out[7]``      265          yes      10
 ======  ======  ==================  ===================  ===========  =======  ======
 
 The shift mode (``constraints/shift.sdc``) runs ``clk`` and ``aclk`` from the
 tester at 10 ns (100 MHz) with aligned edges, so ``aclk`` is not divided
 while shifting. ``scan_en`` is timed against ``clk`` with 3,000 ps maximum
 and 0 minimum input delay. The scan ports and every functional port have
-2,000 ps in and out. Shift timing was met with +6.43 ns setup at SS (run 7),
-and a shift through all eight chains of the routed netlist passed (run 7).
+2,000 ps in and out. Shift timing was met with +6.39 ns setup at SS (run 10),
+and a shift through all eight chains of the routed netlist passed (run 10).
+
+The chains are stitched after placement and stitched again from the clock
+tree before timing repair: the flip-flops of one leaf buffer or clock gate
+follow each other, and a chain passes from group to group in falling order
+of clock arrival at FF, so that most hops run from a later clock to an
+earlier one and need no hold buffer. Scan hops hold 91 hold buffers
+(run 10; 885 in release 1.0). The order of every chain, flip-flop by
+flip-flop, is in the clock-tree stage's chain report
+(``build/flow/reports/4_scan_chains.txt``), with a summary in
+``runs/reports/scan_chains.txt``.
 
 ``scan_en`` drives every scan enable and every clock gate's test enable
 through a three-level buffer tree of about 340 ps (run 4). While it is high
@@ -308,18 +329,20 @@ insertion delays and the Liberty arcs of the block do not rest on that view.
 Known weaknesses
 ----------------
 
-- The worst FF hold path has 4.3 ps of margin and ends on a delay-line
-  SRAM's write-data pin, so it rests on the SRAM's typical-only view (run 7).
+- The SRAM's timing view is typical-only. Paths into its inputs keep at
+  least 20 ps of hold slack at FF for that (+26.8 ps at worst, run 10), but
+  that margin and the 10% derate stand in for corners that the view lacks.
   Every minimum input delay is 0, so an input that changes before the
   block's mean clock arrival eats directly into its hold margin.
-- There are 1,628 hold buffers (run 7), most on the scan and input paths,
+- There are 680 hold buffers (run 10), 176 of them behind the input ports,
   whose minimum input delay is 0.
-- The ``aclk`` tree arrives later than the ``clk`` tree (19.9 ps at SS
+- The ``aclk`` tree arrives later than the ``clk`` tree (23.4 ps at SS
   in the insertion table), so the SoC has a different target for each clock.
 - The whole-die DRC of the block does not judge ACTIVE.LUP.1, whose 30 um
   reach exceeds the 1 um margin of its windows. The sign-off command's tap
   distance check passes, and the SoC's full-chip deck is the first to judge
   the rule over the whole block.
-- Routing does not repeat exactly between two builds of one commit, so a
-  rebuilt block has slightly different Liberty figures (run 6 against run 7:
-  up to about 1.6 ps). The committed views are those of run 7.
+- A rebuild in another folder can differ from this one: OpenROAD's mirroring
+  step breaks ties by the process's memory layout, which the folder's path
+  shifts, and one cell's orientation then changes the routes and the Liberty
+  figures by a few picoseconds. The committed views are those of run 10.

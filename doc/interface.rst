@@ -188,8 +188,7 @@ offset     name             bits       field                                   r
 ``0x10``   ``COEF0``        7:0        *c*\ :sub:`0,1` (on *n*\ :sub:`k−1`)    0
 \                           15:8       *c*\ :sub:`0,2` (on *n*\ :sub:`k−2`)    0
 \                           23:16      *c*\ :sub:`0,3` (on *n*\ :sub:`k−3`)    0
-``0x10 +   ``COEF``\ *c*    as above   class *c* = 0 .. P − 1                  0
-4c``
+0x10+4c    ``COEF``\ *c*    as above   class *c* = 0 .. P − 1                  0
 =========  ===============  =========  ======================================  ===============================
 
 All fields are two's complement except ``DELAY``. Every other offset is

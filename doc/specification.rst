@@ -17,23 +17,23 @@ Adaptive Viterbi Decoder with Section Error Identification" (sections 4.4 and
 Units
 -----
 
-============================  ===================  =============================================================
-unit                          module               function
-============================  ===================  =============================================================
-input                         ``vd_input``         sample, valid and reset port registers, valid copies, reset tree
-preliminary detector          ``vd_prelim``        4-state radix-4 trellis, register-exchange survivors, best state
-loop-error unit               ``vd_loop_error``    timing, gain and baseline errors
-delay line                    ``vd_delay_line``    samples with their early decisions, delayed by ``DELAY``
-core configuration            ``vd_core_config``   clk-domain copies of coefficients, ideal-value tables
-noise-predictive filter bank  ``vd_np_filter``     noise estimates, one 3-tap predictor per pattern class
-final branch metrics          ``vd_branch_metric`` 64 radix-4 metrics
-final ACS                     ``vd_acs``           16 states, radix 4, 9-bit modulo metrics, 10-bit compare
-traceback                     ``vd_traceback``     four-bank traceback, output reversal, ``fd_`` port
-register file                 ``vd_regs``          AXI4-Lite slave and configuration registers (``aclk``)
-wrappers                      ``vd_sram``          ``fakeram7_256x32`` with repeat-read on invalid cycles
-\                             ``vd_clock_gate``    ASAP7 integrated clock gate, ``scan_en`` on the test enable
-\                             ``vd_gated_reg``     up to 32 flip-flops behind one clock gate
-============================  ===================  =============================================================
+============================  ======================  =============================================================
+unit                          module                  function
+============================  ======================  =============================================================
+input                         ``vd_input``            sample, valid and reset port registers, valid copies, reset tree
+preliminary detector          ``vd_prelim``           4-state radix-4 trellis, register-exchange survivors, best state
+loop-error unit               ``vd_loop_error``       timing, gain and baseline errors
+delay line                    ``vd_delay_line``       samples with their early decisions, delayed by ``DELAY``
+core configuration            ``vd_core_config``      clk-domain copies of coefficients, ideal-value tables
+noise-predictive filter bank  ``vd_np_filter``        noise estimates, one 3-tap predictor per pattern class
+final branch metrics          ``vd_branch_metric``    64 radix-4 metrics
+final ACS                     ``vd_acs``              16 states, radix 4, 9-bit modulo metrics, 10-bit compare
+traceback                     ``vd_traceback``        four-bank traceback, output reversal, ``fd_`` port
+register file                 ``vd_regs``             AXI4-Lite slave and configuration registers (``aclk``)
+wrappers                      ``vd_sram``             ``fakeram7_256x32`` with repeat-read on invalid cycles
+\                             ``vd_clock_gate``       ASAP7 integrated clock gate, ``scan_en`` on the test enable
+\                             ``vd_gated_reg``        up to 32 flip-flops behind one clock gate
+============================  ======================  =============================================================
 
 The sizing parameter ``NUM_CLASSES`` (P) is the number of noise-predictor
 pattern classes. It can be 4, 8 or 16 and sets the filter bank and the
@@ -54,25 +54,25 @@ presented at the ``fe_`` pins with ``fe_valid`` high in the cycle before.
 A register of stage *k* holds data of pair *t* in step *t* + *k*. All
 latencies in this document are counted in steps. The stages are:
 
-=====  ===========================================  =================================
-stage  register                                     unit
-=====  ===========================================  =================================
-0      sample port register                         input
-1      preliminary errors (clamped, 16)             preliminary detector
-2      preliminary radix-4 metrics (16)             preliminary detector
-3      preliminary path metrics and survivors       preliminary detector
-7      ``pd_decision``, aligned samples             preliminary detector
-8      loop-error products                          loop-error unit
-9      ``le_timing``, ``le_gain``, ``le_baseline``  loop-error unit
-D+8    delay-line output                            delay line
-D+9    noise estimates                              filter bank
-D+10   predictor products                           filter bank
-D+11   filter outputs ``z`` per class               filter bank
-D+12   final errors (clamped, 64)                   final branch metrics
-D+13   final radix-4 metrics (64)                   final branch metrics
-D+14   final path metrics, decision word            final ACS
-D+1040 ``fd_data``                                  traceback
-=====  ===========================================  =================================
+======  ===========================================  =================================
+stage   register                                     unit
+======  ===========================================  =================================
+0       sample port register                         input
+1       preliminary errors (clamped, 16)             preliminary detector
+2       preliminary radix-4 metrics (16)             preliminary detector
+3       preliminary path metrics and survivors       preliminary detector
+7       ``pd_decision``, aligned samples             preliminary detector
+8       loop-error products                          loop-error unit
+9       ``le_timing``, ``le_gain``, ``le_baseline``  loop-error unit
+D+8     delay-line output                            delay line
+D+9     noise estimates                              filter bank
+D+10    predictor products                           filter bank
+D+11    filter outputs ``z`` per class               filter bank
+D+12    final errors (clamped, 64)                   final branch metrics
+D+13    final radix-4 metrics (64)                   final branch metrics
+D+14    final path metrics, decision word            final ACS
+D+1040  ``fd_data``                                  traceback
+======  ===========================================  =================================
 
 D is the delay in steps taken from the ``DELAY`` register (see Delay line).
 
@@ -155,13 +155,13 @@ where *a*\ :sub:`−1` and *a*\ :sub:`−2` are bits 1 and 0 of the previous
 pair's decisions. With *x*\ :sub:`−1` and ŷ\ :sub:`−1`, the previous pair's
 second sample and its ideal value as formed in that pair's step, the errors are
 
-==============  ===========================================================================================================
-output          value
-==============  ===========================================================================================================
-``le_baseline`` sat8((*e*\ :sub:`0` + *e*\ :sub:`1`) >> 1)
-``le_gain``     sat8((sgn(ŷ\ :sub:`0`) *e*\ :sub:`0` + sgn(ŷ\ :sub:`1`) *e*\ :sub:`1`) >> 1)
-``le_timing``   sat8((*x*\ :sub:`0` ŷ\ :sub:`−1` − *x*\ :sub:`−1` ŷ\ :sub:`0` + *x*\ :sub:`1` ŷ\ :sub:`0` − *x*\ :sub:`0` ŷ\ :sub:`1`) >> 7)
-==============  ===========================================================================================================
+================  ===========================================================================================================
+output            value
+================  ===========================================================================================================
+``le_baseline``   sat8((*e*\ :sub:`0` + *e*\ :sub:`1`) >> 1)
+``le_gain``       sat8((sgn(ŷ\ :sub:`0`) *e*\ :sub:`0` + sgn(ŷ\ :sub:`1`) *e*\ :sub:`1`) >> 1)
+``le_timing``     sat8((*x*\ :sub:`0` ŷ\ :sub:`−1` − *x*\ :sub:`−1` ŷ\ :sub:`0` + *x*\ :sub:`1` ŷ\ :sub:`0` − *x*\ :sub:`0` ŷ\ :sub:`1`) >> 7)
+================  ===========================================================================================================
 
 sgn is +1, 0 or −1. Every error is the sample minus its ideal value, so a
 positive ``le_baseline`` means the samples sit too high, a positive
@@ -367,8 +367,11 @@ passes from one such group to the next in falling order of clock arrival at
 FF, so that a hop between groups runs from a later clock to an earlier one.
 Among the groups whose arrivals lie within 4 ps of the latest left, the
 nearest is taken next, which shortens the scan wire for at most 4 ps of
-skew against a hop. The ``clk`` chains differ in length by at most one
-flip-flop; each keeps its ports and its place in the south-edge pin order.
+skew against a hop. A hop longer than 10 um from a flip-flop whose paths
+have under 150 ps of setup slack at SS is driven through a buffer beside
+that flip-flop, so that the scan wire does not load its functional net. The
+``clk`` chains differ in length by at most one flip-flop; each keeps its
+ports and its place in the south-edge pin order.
 ``scan_in`` and ``scan_out`` are in the RTL, with ``scan_out`` tied low until
 stitching. In the ``shift`` mode the macros' chip enable is held low by
 ``scan_en``.

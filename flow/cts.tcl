@@ -292,7 +292,7 @@ foreach clock {clk aclk} {
 # the SRAMs are clocked ahead of the flops, on a branch of their own near the top of clk's tree. Each SRAM's tap
 # is followed up the tree to the net below the buffer at the clock port; the SRAMs under one buffer on that net
 # share a branch buffer placed beside it, which drives their own buffers. The top net sees one more input and no
-# long wire, and the SRAMs' path is two buffers shorter than the flops'.
+# long wire, and the SRAMs' path has fewer buffers than the flops' (the root's delay buffers among them).
 proc sram_arrival {sram corner} {
     foreach cell [get_cells -hierarchical *u_macro] {
         if {[sta::sta_to_db_inst $cell] eq $sram} {

@@ -8,7 +8,7 @@ abstract and Liberty views equal to those just built, and
 gave::
 
     signoff 1.6d: pewter_vd (block, asap7); logs in .../signoff/release2
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         there is no [locked copy beside the checkout], so nothing was compared
     PASS  rebuilt      3 of 3 items passed, 0 s
     PASS  slack        36 of 36 items passed, 167 s
     PASS  drc          3 of 3 items passed, 780 s
@@ -32,3 +32,8 @@ of 4.3 ps into an SRAM pin, which rests on the typical-only SRAM view; 1,628
 hold buffers; the ``aclk`` tree 19.9 ps later than ``clk`` at SS;
 ACTIVE.LUP.1 not judged by the whole-die DRC; and routing that does not
 repeat exactly between two builds of one commit.
+
+The last of these was misread: routing repeats, and the two builds differed
+from the clock-tree stage on, through one cell's orientation that the
+mirroring step chose by the process's environment (see the correction in
+the run 7 record and the run 9 record).

@@ -1,10 +1,11 @@
 Run 9: scan order from the clock tree, SRAM clocks and hold margins
 ===================================================================
 
-Run 9 judged three changes at the clock-tree stage, each from the same
-input: run 7's scan-stitched placement (``3_scan.odb``, commit 53e851c), at
-4 OpenROAD threads. It also found what differed between runs 6 and 7 (see
-the correction in the run 7 record).
+Run 9 judged the changes of release 1.1 at the clock-tree stage and, where
+that stage could not tell, at global route, at 4 OpenROAD threads. Changes 1
+to 3 were judged on run 7's scan-stitched placement (``3_scan.odb``, commit
+53e851c), changes 4 and 5 on the release placement. It also found what
+differed between runs 6 and 7 (see the correction in the run 7 record).
 
 Why release 1.0 needed 1,628 hold buffers
 -----------------------------------------
@@ -58,7 +59,8 @@ The changes
    scan-out buffers change; the flip-flops and the tree stay where they are.
 2. The SRAMs are clocked from a branch of their own: a buffer on the net
    below the first buffer at the ``clk`` port drives the six SRAM buffers,
-   two buffers fewer than the flip-flops' path.
+   so their path skips the root's delay buffers and the tree's levels that
+   the flip-flops' path goes through.
 3. The constraints that repair reads (``constraints/flow.sdc``) give the
    SRAMs' clock pins 24 ps of hold uncertainty instead of 8, so that repair
    leaves every SRAM input at least 26 ps over the sign-off requirement at
@@ -102,6 +104,61 @@ of the global route's 356,837 um.
 Carried on through global routing, run 9 added 59 hold buffers there (run 7:
 70), for 738 in all, and repair at global route ended at -1.3 ps setup at SS
 on the global-route estimate (run 7: +6.4 ps).
+
+On the release placement
+------------------------
+
+The fixed tool environment (below) gave a new placement, and the first clean
+build on it (commit 05f1d1f) was followed to global route and stopped there
+for two findings, each judged again from its scan-stitched database.
+
+Setup. The worst setup path at the tree stage started at
+``u_loop_error.stage8_group[3].u_reg.q[20]``, the last flip-flop of its group,
+whose QN now also drove a scan wire of 15.7 um to the next group. Change 4: a
+hop longer than 10 um from a flip-flop whose paths have under 150 ps of setup
+slack at SS at the tree stage is driven through a ``BUFx2`` beside the
+flip-flop (``scan_hop_buffer_*``), so the scan wire leaves the functional
+net. Eleven hops were buffered. Setup at the tree stage went from +10.6 ps to
++58.6 ps, and at global route before repair from -15.5 ps to +32.7 ps. The
+route stage now repairs setup to 15 ps over the constraint on the
+global-route estimate, 10 ps more than before, since the extracted slack has
+come out 30 to 40 ps above that estimate.
+
+Hold at global route. Repair there added 224 hold buffers (165 functional,
+37 input port, 19 scan hop, 3 scan and logic), against 59 in run 9's first
+placement. The global-route estimate took one trunk net of the ``clk`` tree,
+from ``clkbuf_2_1__f_clk_regs`` at (44.3, 79.7) um to four leaves west of the
+delay-line SRAM column, round the top of the column: a path of about 130 um,
+137 ps of slew at the input of ``clkbuf_leaf_12_clk_regs`` at FF, and the
+port registers under it 38.8 ps late against the mean, where the placement
+estimate had them within 10 ps. Routed and extracted, the same tree had them
+within 7.3 ps at SS and 5.3 ps at FF, so the buffers answered an estimate,
+not the layout. Change 5: a leaf whose parent lies across a macro from it (on
+both L-shaped paths) gets a parent of its own at the same level, a copy of
+its old parent driven from that parent's input net and placed beside the
+nearest buffer that reaches it without crossing a macro and lies at most
+20 um further away (``clkbuf_detour_*``). Here the four west leaves moved to
+a buffer beside ``clkbuf_2_0__f_clk_regs``, which sits at the gap between the
+two delay-line SRAMs. Three east leaves whose parent lies across a traceback
+SRAM found no such buffer and stayed. At global route the estimate then had
+the port registers within 8.2 ps of the mean at FF (clk skew 33.8 ps, was
+55.3 ps), and the worst hold path there met with 2.7 ps over the SRAM pins'
+larger uncertainty, before repair. A first form that moved the leaves onto
+``clkbuf_2_0__f_clk_regs`` itself loaded it with eleven leaves and put its
+port registers up to 24.1 ps off the mean after resizing; it was stopped.
+
+=====================================  ===============  ===============  ===============
+release placement, tree stage          changes 1 to 3   with 4           with 4 and 5
+=====================================  ===============  ===============  ===============
+hold buffers, tree stage               594              594              588
+worst setup at SS, flow                +10.6 ps         +58.6 ps         +42.6 ps
+hold buffers added at global route     218              224              92 (run 10)
+routed and extracted, setup SS         not run          +60.7 ps         +54.7 ps (run 10)
+routed and extracted, hold FF          not run          +6.3 ps          +8.1 ps (run 10)
+=====================================  ===============  ===============  ===============
+
+Hold at FF in this table is the flow's, with the SRAM pins' 24 ps
+uncertainty.
 
 Repeatability
 -------------

@@ -109,3 +109,36 @@ something follows the table.
      - 0 router, 0 deck
      - 6,927.3 (final)
      - :doc:`009-release`
+   * - 9 scan order and SRAM clocks, tree stage
+     - 9b5be2a to c024c51
+     - 4
+     - clock tree, global route; one variant routed
+     - +13.9 (tree stage); +60.7 (one variant, extracted)
+     - 0
+     - +8.7 at FF (tree stage)
+     - 0
+     - not run
+     - not run
+     - :doc:`010-scan-order`
+   * - 10 release 1.1 build, clean checkout, ``make -j 3 signoff``
+     - 05f1d1f to c024c51, views 111098b
+     - 4
+     - GDS, SIGNOFF PASS
+     - +54.7 (extracted)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0 router, 0 deck
+     - 6,858.0 (final)
+     - :doc:`011-release-1-1`
+   * - 11 release 1.1
+     - 3766130
+     - 4
+     - ``signoff run --release`` on run 10
+     - +54.7 (extracted)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0 router, 0 deck
+     - 6,858.0 (final)
+     - :doc:`011-release-1-1`
