@@ -14,9 +14,11 @@ CLOCK_PERIOD ?= 1176
 ABC_SCRIPT ?=
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The tools run in a fixed environment, not the caller's: OpenROAD's mirroring step breaks ties by the process's
-# memory layout, which the environment's size shifts, so a shell and CI gave layouts one cell apart.
-FLOW_ENV = env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/nonexistent LANG=C.UTF-8 \
+# The tools run in a fixed environment and a fixed folder, not the caller's: OpenROAD's mirroring step breaks ties
+# by the process's memory layout, which the environment's size and the working folder's path shift, so a shell and
+# CI, or two checkouts, gave layouts one cell apart. fixed_root.sh shows them the project at one path.
+FIXED_ROOT ?= $(FLOW_DIR)/fixed_root.sh
+FLOW_ENV = $(FIXED_ROOT) env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/nonexistent LANG=C.UTF-8 \
 	QT_QPA_PLATFORM=offscreen TOP=$(TOP) RESULTS_DIR=$(FLOW_BUILD) REPORTS_DIR=$(FLOW_BUILD)/reports \
 	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 OPENROAD = openroad -no_init -exit -threads 4

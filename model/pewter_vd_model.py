@@ -17,10 +17,6 @@ FTARGET0 = 1
 FTARGET1 = 2
 DELAY = 3
 COEF0 = 4
-ID = 63
-
-BLOCK_CODE = 0x5644
-LAYOUT_REVISION = 0x12
 
 OKAY = 0
 SLVERR = 2
@@ -35,10 +31,6 @@ def register_masks(num_classes):
 
 def reset_registers(num_classes):
     return [0x00183018, 0x18201808, 0x00000008, 0x00000100] + [0] * num_classes
-
-
-def id_value(num_classes):
-    return (BLOCK_CODE << 16) | ((num_classes & 0xFF) << 8) | LAYOUT_REVISION
 
 
 # arithmetic
@@ -339,10 +331,6 @@ def register_index(address, num_classes):
     return index if index < COEF0 + num_classes else None
 
 
-def is_id(address):
-    return (address & 0xFF) >> 2 == ID
-
-
 def strobe_mask(strobe):
     return sum(0xFF << (8 * k) for k in range(4) if (strobe >> k) & 1)
 
@@ -388,9 +376,7 @@ def register_file(drive, operations, num_classes=NUM_CLASSES):
         if accept < free[op.kind] or not live(accept):
             raise ValueError("operation would wait: %r" % (op,))
         index = register_index(op.address, num_classes)
-        # ID is read-only, so a write to it answers as an unmapped offset does
-        mapped = index is not None or (op.kind == READ and is_id(op.address))
-        response = OKAY if mapped else SLVERR
+        response = OKAY if index is not None else SLVERR
         loaded = accept + 6
         done = loaded + 2 * op.ready_delay + 2
 
@@ -428,8 +414,6 @@ def register_file(drive, operations, num_classes=NUM_CLASSES):
             value = 0
             if index is not None and not result.cut:
                 value = registers_at(history, result.update - 1)[index]
-            elif is_id(result.operation.address) and not result.cut:
-                value = id_value(num_classes)
             results[k] = result._replace(data=value)
     return results, history
 

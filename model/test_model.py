@@ -160,32 +160,6 @@ class CycleLevel(unittest.TestCase):
         self.assertEqual([registers[0] for _, registers in history], [0x183018] * len(history))
         self.assertEqual(results[1].data, 0x183018)
 
-    def test_id_register(self):
-        # aresetn pulse from cycle 60 to 68
-        drive = [row(0, 0, 0)] * 8 + [row(0, 1, 0)] * 52 + [row(0, 0, 0)] * 8 + [row(0, 1, 0)] * 100
-        identity = 0x56440412
-        operations = [Operation(12, READ, 0xFC, 0, 0, 0),
-                      Operation(12, WRITE, 0xFC, 0xFFFFFFFF, 0xF, 0),
-                      Operation(22, WRITE, 0xFD, 0x00000000, 0b0101, 0),
-                      Operation(22, READ, 0xFC, 0, 0, 0),
-                      Operation(30, READ, 0xFF, 0, 0, 0),
-                      Operation(32, WRITE, 0xFC, 0, 0, 0),
-                      Operation(38, READ, 0xF8, 0, 0, 0),
-                      Operation(46, READ, 0x7C, 0, 0, 0),
-                      Operation(72, READ, 0xFC, 0, 0, 0),
-                      Operation(72, WRITE, 0xFE, 0xA9BBFBED, 0b1000, 0),
-                      Operation(82, READ, 0xFC, 0, 0, 0)]
-        results, history = model.register_file(drive, operations)
-        self.assertEqual(model.id_value(4), identity)
-        self.assertEqual(model.id_value(16), 0x56441012)
-        answers = [(result.response, result.data) for result in results if result.operation.kind == READ]
-        self.assertEqual(answers, [(model.OKAY, identity)] * 3 + [(model.SLVERR, 0)] * 2
-                         + [(model.OKAY, identity)] * 2)
-        writes = [result.response for result in results if result.operation.kind == WRITE]
-        self.assertEqual(writes, [model.SLVERR] * 4)
-        reset = model.reset_registers(model.NUM_CLASSES)
-        self.assertEqual([registers for _, registers in history], [reset] * len(history))
-
 
 if __name__ == "__main__":
     unittest.main()

@@ -2,22 +2,10 @@ include = "signoff/pewter_vd.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
-# the patched release layout; -D layout=build/flow judges the full flow's
-[vars]
-layout = "build/eco"
-
 [files]
 synth = "build/flow/1_synth.v"
-odb = "$layout/6_final.odb"
-gds = "$layout/6_final.gds"
-
-# Release 1.2 changes metal only, from release 1.1's routed database. The signal nets are routed again, so
-# the supply mesh on M8 and M9 with its vias is what stays of the wiring.
-[frozen]
-start = "build/eco/base.odb"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "the identification register is a metal-only change on the spare gates of release 1.1"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -65,15 +53,15 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are word-aligned and address bits 1:0 are ignored, as the interface specifies"
 
-# hand-off views, committed under views/ and written again by make views
+# views of the frozen layout, kept under views/base/ since views/ holds the patched release's
 [[rebuilt]]
-committed = "views/pewter_vd.lef"
-built = "$layout/views/pewter_vd.lef"
+committed = "views/base/pewter_vd.lef"
+built = "build/flow/views/pewter_vd.lef"
 
 [[rebuilt]]
-committed = "views/pewter_vd_SS.lib"
-built = "$layout/views/pewter_vd_SS.lib"
+committed = "views/base/pewter_vd_SS.lib"
+built = "build/flow/views/pewter_vd_SS.lib"
 
 [[rebuilt]]
-committed = "views/pewter_vd_FF.lib"
-built = "$layout/views/pewter_vd_FF.lib"
+committed = "views/base/pewter_vd_FF.lib"
+built = "build/flow/views/pewter_vd_FF.lib"
