@@ -23,18 +23,20 @@ FLOW_ENV = $(FIXED_ROOT) env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/nonexist
 	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 OPENROAD = openroad -no_init -exit -threads 4
 
-# release layout
-# Release 1.2 is release 1.1's routed database, committed under base/, with a metal-only patch on its spare gates.
-# LAYOUT=rtl takes the layout from the full flow instead, for the next all-layer revision.
-LAYOUT ?= eco
+# layouts
+# LAYOUT=base is the frozen design of release 1.1, from the full flow; LAYOUT=eco is the metal-only release on it.
+LAYOUT ?= base
 ECO_BUILD ?= build/eco
-BASE_DB := base/pewter_vd_1_1.odb.xz
-LAYOUT_REVISION ?= 0x12
+ECO_BASE ?= $(FLOW_BUILD)/6_final.odb
+LAYOUT_REVISION ?= 0x13
 ECO_TOP_LAYER ?= M5
+ECO_ROUTE_THREADS ?= 8
 ifeq ($(LAYOUT),eco)
 FINAL_BUILD := $(ECO_BUILD)
-else
+else ifeq ($(LAYOUT),base)
 FINAL_BUILD := $(FLOW_BUILD)
+else
+$(error LAYOUT is base or eco)
 endif
 FINAL_ENV = $(FLOW_ENV) RESULTS_DIR=$(FINAL_BUILD) REPORTS_DIR=$(FINAL_BUILD)/reports
 
@@ -113,26 +115,37 @@ $(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_route.odb FORCE
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
 	$(call run_stage,6_final,$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/final.tcl)
 
-# patched release layout
-.PHONY: base eco
-base: $(ECO_BUILD)/base.odb
+# metal-only patch
+# The netlist edit on the spares, the patch nets routed alone in a scratch session with every other net held,
+# and their wiring spliced into the patched database. Each step saves its result and runs again only when its
+# inputs' content changes.
+.PHONY: eco
 eco: $(ECO_BUILD)/6_final.odb
 
-$(ECO_BUILD)/base.odb: $(BASE_DB) base/pewter_vd_1_1.sha256
-	@mkdir -p $(ECO_BUILD)/reports
-	xz -d -c $(BASE_DB) > $@.new
-	cd $(ECO_BUILD) && sed 's/pewter_vd_1_1.odb/base.odb.new/' $(CURDIR)/base/pewter_vd_1_1.sha256 | sha256sum -c
-	mv $@.new $@
+$(ECO_BUILD)/6_eco_netlist.hash: $(ECO_BASE) FORCE
+	$(call hash_stamp,$(LAYOUT_REVISION) $(NUM_CLASSES),$(ECO_BASE) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/eco.tcl)
 
-$(ECO_BUILD)/6_final.hash: $(ECO_BUILD)/base.odb FORCE
-	$(call hash_stamp,$(LAYOUT_REVISION) $(ECO_TOP_LAYER) $(NUM_CLASSES),base/pewter_vd_1_1.sha256 \
-		$(FLOW_DIR)/corners.tcl $(FLOW_DIR)/eco.tcl)
+$(ECO_BUILD)/6_eco_netlist.odb: $(ECO_BUILD)/6_eco_netlist.hash
+	@mkdir -p $(ECO_BUILD)/reports
+	$(call run_stage,6_eco_netlist,$(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
+		ECO_BASE=$(ECO_BASE) LAYOUT_REVISION=$(LAYOUT_REVISION) NUM_CLASSES=$(NUM_CLASSES) \
+		$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
+$(ECO_BUILD)/6_eco_routed.hash: $(ECO_BUILD)/6_eco_netlist.odb FORCE
+	$(call hash_stamp,$(ECO_TOP_LAYER) $(ECO_ROUTE_THREADS),$(ECO_BUILD)/6_eco_netlist.def \
+		$(ECO_BUILD)/reports/6_eco_nets.txt $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco_wires.tcl $(FLOW_DIR)/eco_route.tcl)
+
+$(ECO_BUILD)/6_eco_routed.def: $(ECO_BUILD)/6_eco_routed.hash
+	$(call run_stage,6_eco_route,$(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
+		ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
+
+$(ECO_BUILD)/6_final.hash: $(ECO_BUILD)/6_eco_routed.def FORCE
+	$(call hash_stamp,splice,$(ECO_BUILD)/6_eco_netlist.odb $(ECO_BUILD)/6_eco_routed.def \
+		$(FLOW_DIR)/eco_wires.tcl $(FLOW_DIR)/eco_splice.tcl)
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash
-	@mkdir -p $(ECO_BUILD)/reports
-	$(call run_stage,6_eco,$(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
-		ECO_BASE=$(ECO_BUILD)/base.odb LAYOUT_REVISION=$(LAYOUT_REVISION) NUM_CLASSES=$(NUM_CLASSES) \
-		ECO_TOP_LAYER=$(ECO_TOP_LAYER) $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+	$(call run_stage,6_eco_splice,$(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
+		$(OPENROAD) $(FLOW_DIR)/eco_splice.tcl)
 
 # GDS as ORFS streams it, through a run-time copy of the platform's .lyt whose LEF paths count from the DEF's folder
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

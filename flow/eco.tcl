@@ -14,20 +14,6 @@ foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# fillers out of the way
-# The base was routed before its fillers were placed, and with them in, an iteration of the detailed router took
-# half again as long. They are taken out for the routing and put back as they were: same names, masters, places
-# and orientations.
-set fillers {}
-foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
-        lappend fillers [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient] \
-            [$inst getPlacementStatus]]
-        odb::dbInst_destroy $inst
-    }
-}
-puts "eco: [llength $fillers] fillers taken out"
-
 # ID value
 set block_code 0x5644
 set revision $::env(LAYOUT_REVISION)
@@ -193,14 +179,6 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# The new and rewired nets are kept below ECO_TOP_LAYER by taking the layers above it from the global router.
-# The detailed router must keep M2-M7, since the base's guides reach M7.
-set top [string range $::env(ECO_TOP_LAYER) 1 end]
-if {$top < 7} {
-    set_global_routing_layer_adjustment M[expr {$top + 1}]-M7 1.0
-}
-global_route -start_incremental
-
 # decode of offset 0xFC
 # the index registers' QN outputs are low for a 1, so a NOR2 pair gives the AND of two bits
 set index_nets {}
@@ -331,7 +309,9 @@ foreach item $used {
     lappend touched [tie_low [lindex $item 0]]
 }
 
-# routing
+# old wiring of the patch
+# The nets of the patch lose their wires here and are routed alone in a scratch session (eco_route.tcl), with
+# every other net's wiring held. The spares in use leave the dont-touch set only while they are rewired.
 set touched [lsort -unique $touched]
 foreach net $touched {
     set wire [$net getWire]
@@ -339,31 +319,6 @@ foreach net $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-
-# every other signal wire
-# The detailed router cannot patch the routed base in place: reloaded, the base shows it 446 spacing markers
-# (M1 89, M2 356, M3 1) that sign-off's routing check and the whole-die DRC pass, and in its third iteration it
-# rips up a neighbour of the patch whose pin then has no access point (DRT-1231). Every signal net is therefore
-# routed again on the global routes just made, which keeps the cells, the fill and the M8 and M9 supply mesh.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set_thread_count 12
-if {![info exists ::env(ECO_SKIP_ROUTE)]} {
-    detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
-}
-set_thread_count 4
-foreach filler $fillers {
-    lassign $filler name master location orient status
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    $inst setPlacementStatus $status
-}
-global_connect
 foreach item $used {
     [dict get $groups {*}$item] setDoNotTouch 1
 }
@@ -388,10 +343,8 @@ if {$changed} {
     error "eco: the patch changed cells"
 }
 
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
-    TAPCELL_ASAP7_75t_L} $results/6_final.v
+write_db $results/6_eco_netlist.odb
+write_def $results/6_eco_netlist.def
 
 # patch report
 set report [open $reports/6_eco_patch.txt w]
