@@ -1,9 +1,15 @@
 NUM_CLASSES ?= 4
-SIGNOFF_CONFIG := signoff/pewter_vd.toml
 SIGNOFF_CORES ?= 4
 
 include flow/Makefile
 include scripts/Makefile.checks
+include scripts/check_base.mk
+include eco/id.mk
+
+# the frozen design of release 1.1 and the metal-only release on it
+SIGNOFF_CONFIG_base := signoff/pewter_vd.toml
+SIGNOFF_CONFIG_eco := signoff/pewter_vd_id.toml
+SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(LAYOUT))
 
 .PHONY: all ci cases model_test function early signoff report_place report_valid_copies figures
 
@@ -16,7 +22,7 @@ cases:
 model_test:
 	python3 model/test_model.py
 
-# bench, mutants and coverage on the RTL
+# bench, mutants and coverage on the frozen RTL
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
@@ -24,7 +30,7 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: model_test check_x_reset function id_mutants place check_floorplan early
+ci: model_test check_x_reset function id_model_test id_function place check_floorplan early
 
 # worst placed paths at SS with the func constraints
 report_place: $(FLOW_BUILD)/3_place.odb
@@ -39,8 +45,8 @@ report_valid_copies: $(FINAL_BUILD)/6_final.odb
 report_hold: $(FINAL_BUILD)/reports/6_hold.txt
 
 # The split between the clock-tree stage and global route needs the full flow's tree database; the patched
-# release has none, and its hold buffers are release 1.1's.
-HOLD_TREE_SPLIT = $(if $(filter rtl,$(LAYOUT)),$(FINAL_ENV) HOLD_DB=$(FLOW_BUILD)/4_cts.odb \
+# release has none, and its hold buffers are the base's.
+HOLD_TREE_SPLIT = $(if $(filter base,$(LAYOUT)),$(FINAL_ENV) HOLD_DB=$(FLOW_BUILD)/4_cts.odb \
 	HOLD_NAMES_OUT=$(FINAL_BUILD)/reports/4_cts_hold_names.txt $(OPENROAD) scripts/hold_buffers.tcl &&)
 
 $(FINAL_BUILD)/reports/6_hold.txt: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/reports/6_final_timing_FF.txt \
@@ -75,13 +81,26 @@ $(ECO_BUILD)/reports/6_eco_paths.txt: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/repo
 	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $@.log > $@
 	cat $@
 
-# the whole sign-off: layout to GDS, whole-die DRC and views, then the signoff command and the own checks
-OWN_CHECKS := check_x_reset id_mutants check_floorplan check_floorplan_final check_utilization check_slvt check_clock_tree \
-	check_scan check_views stall_run check_hold
+# the whole sign-off: the frozen design to GDS, signed off, then the patch on it, signed off
+# Each runs the signoff command with --record and then its own checks. The whole-die DRC runs on the patched
+# release's GDS, which check_base and the base's DRC of release 1.1 compare against.
+OWN_CHECKS_base := check_x_reset check_base check_floorplan check_floorplan_final check_utilization check_slvt \
+	check_clock_tree check_scan check_views stall_run check_hold
+OWN_CHECKS_eco := check_x_reset_id check_floorplan_final check_utilization check_slvt check_clock_tree check_scan \
+	check_views stall_run_id check_hold
 
-signoff: synth floorplan place final drc views report_valid_copies report_hold $(if $(filter eco,$(LAYOUT)),report_eco)
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL_BUILD) -j 8 --record
-	$(MAKE) -k $(OWN_CHECKS)
+.PHONY: signoff signoff_layout check_x_reset_id
+signoff:
+	$(MAKE) LAYOUT=base signoff_layout
+	$(MAKE) LAYOUT=eco signoff_layout
+
+signoff_layout: synth floorplan place final views report_valid_copies report_hold \
+		$(if $(filter eco,$(LAYOUT)),id_synth drc report_eco)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/$(LAYOUT)
+	$(MAKE) LAYOUT=$(LAYOUT) -k $(OWN_CHECKS_$(LAYOUT))
+
+check_x_reset_id: id_src
+	NUM_CLASSES=$(NUM_CLASSES) CHECK_DIR=build/checks/id scripts/check_x_reset.sh $(ID_SRC)/rtl/vd_regs.v
 
 # layout picture of the routed design
 figures: $(FINAL_BUILD)/6_final.odb

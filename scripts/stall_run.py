@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import os
 import re
@@ -9,14 +10,24 @@ from pathlib import Path
 import numpy as np
 
 root = Path(__file__).resolve().parent.parent
-sys.path.insert(0, str(root / "model"))
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist", nargs="?", type=Path, default=root / "build/flow/6_final.v")
+parser.add_argument("--sources", type=Path, default=root,
+                    help="folder holding design.json, tb/models, model/ and tests/cases, such as the patched copy build/id/src")
+parser.add_argument("--out", type=Path, default=Path(os.environ.get("CHECK_DIR", root / "build/checks")) / "stall_run")
+parser.add_argument("--rtl-only", action="store_true", help="leave the netlist out")
+args = parser.parse_args()
+
+sources = args.sources.resolve()
+sys.path.insert(0, str(sources / "model"))
 import make_cases
 
-netlist = Path(sys.argv[1] if len(sys.argv) > 1 else root / "build/flow/6_final.v").resolve()
-work = Path(os.environ.get("CHECK_DIR", root / "build/checks")).resolve() / "stall_run"
+netlist = args.netlist.resolve()
+work = args.out.resolve()
 stdcell = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 classes = int(os.environ.get("NUM_CLASSES", "4"))
-design = json.loads((root / "design.json").read_text())
+design = json.loads((sources / "design.json").read_text())
+identification = hasattr(make_cases.model, "id_value")
 period_ns = design["clocks"][0]["period_ns"]
 cases = ("workload", "stalls")
 random_seeds = (1, 2, 3)
@@ -29,7 +40,7 @@ def fail(message):
 
 
 def case_lines(case, name):
-    text = (root / "tests/cases" / case / name).read_text()
+    text = (sources / "tests/cases" / case / name).read_text()
     return [int(line, 16) for line in text.splitlines() if line and not line.startswith("//")]
 
 
@@ -38,7 +49,7 @@ names = [build.__name__ for build in make_cases.RUNS]
 seed = make_cases.SEED + names.index("stalls")
 run, _ = make_cases.stalls(np.random.default_rng(seed), classes)
 if run.rows != case_lines("stalls", "drive.hex"):
-    fail(f"tests/cases/stalls differs from what model/make_cases.py writes for seed {seed}; run make cases")
+    fail(f"{sources}/tests/cases/stalls differs from what its model/make_cases.py writes for seed {seed}")
 
 release = [i for i in range(1, len(run.rows)) if run.rows[i] >> 31 and not run.rows[i - 1] >> 31][-1]
 valid = [bool(row >> 29 & 1) for row in run.rows[release:]]
@@ -62,7 +73,7 @@ if not singles or not longer:
 if rate > 1 / 8:
     problems.append(f"the stalls case drops {dropped} of {len(valid)} cycles, more than one in eight")
 
-if not netlist.is_file():
+if not args.rtl_only and not netlist.is_file():
     fail(f"{netlist} not found")
 
 # cell models: the kit's combinational cells renamed from RVT to LVT and to SLVT, and the scan check's flip-flops
@@ -82,13 +93,12 @@ with cells.open("w") as out:
 
 # builds
 bench = [root / file for file in design["bench"]["files"]]
-models = [root / "tb/models/ICGx4_ASAP7_75t_L.v", root / "tb/models/fakeram7_256x32.v"]
-sources = {
-    "rtl": [root / file for file in design["files"]],
-    "netlist": [cells, netlist],
-}
+models = [sources / "tb/models/ICGx4_ASAP7_75t_L.v", sources / "tb/models/fakeram7_256x32.v"]
+builds = {"rtl": [root / file for file in design["files"]]}
+if not args.rtl_only:
+    builds["netlist"] = [cells, netlist]
 binaries = {}
-for kind, files in sources.items():
+for kind, files in builds.items():
     folder = work / kind
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--assert", "-j", "4",
@@ -105,10 +115,12 @@ for kind, files in sources.items():
     binaries[kind] = folder / "bench"
 
 # runs
-starts = {"rtl": {"zeros": []}, "netlist": {}}
-for number in random_seeds:
-    starts["netlist"][f"random{number}"] = ["+verilator+rand+reset+2", f"+verilator+seed+{number}"]
-starts["netlist"]["ones"] = ["+verilator+rand+reset+1"]
+# the bench opens tests/cases/NAME/ from the folder it runs in
+starts = {"rtl": {"zeros": []}}
+if not args.rtl_only:
+    starts["netlist"] = {f"random{number}": ["+verilator+rand+reset+2", f"+verilator+seed+{number}"]
+                         for number in random_seeds}
+    starts["netlist"]["ones"] = ["+verilator+rand+reset+1"]
 
 results = []
 for kind, kind_starts in starts.items():
@@ -117,7 +129,7 @@ for kind, kind_starts in starts.items():
             log = work / kind / f"{case}.{start}.log"
             command = [str(binaries[kind]), f"+test={case}", f"+period_ns={period_ns}"] + arguments
             try:
-                result = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=900)
+                result = subprocess.run(command, cwd=sources, capture_output=True, text=True, timeout=900)
                 output = result.stdout + result.stderr
                 verdict = "pass" if result.returncode == 0 and output.count("BENCH PASS") == 1 else "FAIL"
             except subprocess.TimeoutExpired:
@@ -165,8 +177,10 @@ for kind, start, case, verdict, figures, log in results:
     id_reads = sum(1 for line in case_lines(case, "axi.hex")
                    if line >> 60 & 0xF == 2 and line >> 50 & 0x3F == 63 and not line >> 32 & 1)
     id_checked = figures.get("id_reads_checked", "-")
-    if not id_reads:
-        reasons.append("the case has no ID read; run make cases")
+    if not identification:
+        id_checked = id_reads = "-"
+    elif not id_reads:
+        reasons.append("the case has no ID read")
     elif id_checked != str(id_reads):
         reasons.append(f"{id_checked} of {id_reads} ID reads checked")
     if reasons:
@@ -174,8 +188,12 @@ for kind, start, case, verdict, figures, log in results:
     rows.append((kind, start, case, verdict, figures.get("valid_cycles", "-"), figures.get("dropped_cycles", "-"),
                  *compared, "/".join(mismatched), f"{low} to {high}", bits, f"{id_checked}/{id_reads}"))
 
-print(f"netlist: {netlist}, Verilator, zero delay, flip-flops from random starts (seeds "
-      f"{' '.join(str(number) for number in random_seeds)}) and from all ones")
+print(f"sources: {sources}, ID register {'in the model, its reads checked' if identification else 'absent'}")
+if args.rtl_only:
+    print("netlist: not run")
+else:
+    print(f"netlist: {netlist}, Verilator, zero delay, flip-flops from random starts (seeds "
+          f"{' '.join(str(number) for number in random_seeds)}) and from all ones")
 widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
 for row in [header] + rows:
     print("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
