@@ -463,7 +463,7 @@ layers (cells, their places and the fill) stay as released. A spare whose
 inputs stay on the tie net drives 1 from a NAND2, NOR2, INV or OAI21 and 0
 from a BUF or AO21, which gives a tie-high where one is needed.
 
-Release 1.2 uses them for the ``ID`` register. ID is ORed into the read data
+Release 1.3 uses them for the ``ID`` register. ID is ORed into the read data
 registers' inputs through the term that is the read value while a read
 commits: a decode of ``read_index`` = 63 from the index registers' outputs,
 whose inverted output a BUFx2 drives to the bit gates, and for each bit of
@@ -476,14 +476,40 @@ cleared for offset ``0xFC`` by one more gate. The gates are taken from the
 groups nearest the read data registers, and the patch report lists them with
 the groups that remain.
 
+The patch is routed alone, with the rest of the wiring held. The ECO stage
+has three steps, each of which saves its result: the netlist edit on the
+spares, the routing of the patch nets, and the splice of their wiring into
+the patched database. Routing runs in a scratch session read from the
+patched DEF, in which every net outside the patch is made special and its
+wires and vias become special shapes, so the router can neither rip it up
+nor move it. The patch nets are routed globally and then in detail on M2 to
+M5 only. A held net can lie over a pin that the patch must reach, and the
+patch then shorts against it, so a probe pass of 10 detailed-routing
+iterations first names each held net in such a short, and the final pass
+routes those nets again as well. The splice reads the routed wiring of these
+nets from the scratch DEF and writes it into the patched database. Every
+other net keeps its wire exactly, and M6 to M9 with V6 to V8 stay as
+released.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit f7afe14, after the first routed design met
-timing at every corner in both modes. A later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, and is made as an ECO.
-The one change since is the ``ID`` register of release 1.2 in
-``vd_regs.v``, written as the metal-only patch builds it: ID is ORed into
-the read data at the response registers and the SLVERR condition excludes
-its offset, while the read multiplexer and the write side stay as they
-were.
+timing at every corner in both modes, and is unchanged in release 1.1
+(commit 3766130). The frozen design is release 1.1: its RTL, testbench,
+model, cases, constraints and stage scripts are kept as released, and the
+RTL and testbench are locked. No routed database is kept in the repository.
+``make`` rebuilds release 1.1's layout from these sources by the full flow,
+and ``make signoff`` compares the rebuilt layout with release 1.1's, cell by
+cell and layer by layer, before it builds a patch on it.
+
+A later change needs a reason from a report, a review or a failing test, and
+is made as an ECO. An ECO is a set of unified diffs against the frozen
+sources under ``eco/``, applied to a copy under ``build/`` and never to the
+frozen files. The copy is synthesized and simulated as the frozen design is,
+and its layout is the rebuilt frozen layout with a metal-only patch. The one
+ECO so far is the ``ID`` register of release 1.3 (``eco/id/``). Its RTL
+patch writes ``vd_regs.v`` as the metal-only patch builds it: ID is ORed
+into the read data at the response registers and the SLVERR condition
+excludes its offset, while the read multiplexer and the write side stay as
+they were. The layout revision in the patch is ``0x13``.

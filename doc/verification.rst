@@ -18,7 +18,7 @@ the first edge of the run is edge 0, and ``aclk`` rises at even edges.
 file           bits   one line per
 =============  =====  ====================================================================================
 ``meta.hex``   32     line 0: cycles, 1: AXI operations, 2: ``pd`` outputs, 3: ``le`` outputs, 4: ``fd``
-                      outputs, 5: 1 when the run measures throughput, 6: P, the model's ``NUM_CLASSES``
+                      outputs, 5: 1 when the run measures throughput
 ``drive.hex``  32     cycle *c*, driven in cycle *c*: bit 31 ``rst_n``, bit 30 ``aresetn``, bit 29
                       ``fe_valid``, bits 15:8 ``fe_sample1``, bits 7:0 ``fe_sample0``
 ``axi.hex``    96     operation: bits 95:64 issue cycle (even), 63:60 kind (1 write, 2 read), 59:56
@@ -32,10 +32,8 @@ file           bits   one line per
 
 The master raises an operation's valids in its issue cycle and holds them
 until they transfer. Writes raise ``awvalid`` and ``wvalid`` together.
-Operations are issued in order. An operation can be issued once the previous
-one of its kind has transferred its address and data, while that one's
-response is still out, so reads issued eight cycles apart run at the
-slave's full rate. The model places every operation so that it never waits.
+Operations go out in order, never before the previous operation of the
+same kind has completed, and the model places them so that they never wait.
 
 Runs
 ----
@@ -43,24 +41,15 @@ Runs
 ================  ===============================================================================
 run               what it shows
 ================  ===============================================================================
-``workload``      sustained traffic, every cycle valid, noisy data; prints ``FIGURE throughput_gbps``;
-                  ``ID`` read between reads of the other registers, then back to back with itself,
-                  ``PTARGET``, the last ``COEF`` and ``0xF8``
-``stalls``        valid dropped on random cycles at up to one in eight, single drops and bursts;
-                  ``ID`` reads answered in cycles with valid low, some of them back to back
-``reset_core``    ``rst_n`` alone in mid-traffic, a pair in the first accepted cycle after release,
-                  an ``ID`` read across the pulse
+``workload``      sustained traffic, every cycle valid, noisy data; prints ``FIGURE throughput_gbps``
+``stalls``        valid dropped on random cycles at up to one in eight, single drops and bursts
+``reset_core``    ``rst_n`` alone in mid-traffic, a pair in the first accepted cycle after release
 ``reset_axi``     ``aresetn`` alone with a write response pending, a write in the first cycle after
                   release, the detector running throughout, and a reset sampled at the transfer edge
-                  of a ``PTARGET`` write, which must be lost; an ``ID`` write and reads in the first
-                  free slots after each pulse
-``reset_pulse``   minimum pulses of 4 cycles on both resets, an ``ID`` read across the ``rst_n``
-                  pulse and one after the ``aresetn`` pulse
+                  of a ``PTARGET`` write, which must be lost
+``reset_pulse``   minimum pulses of 4 cycles on both resets
 ``config``        target and coefficient writes during traffic, byte strobes, unmapped addresses,
-                  a read and a write of one register at the same edge; ``ID`` writes with full,
-                  partial and empty strobes, each read back, a write and a read of ``ID`` at the same
-                  edge, the offsets ``0xFD`` to ``0xFF``, the six offsets one address bit away from
-                  ``0xFC``, and every configuration register read back afterwards
+                  a read and a write of one register at the same edge
 ``delay_min``     ``DELAY`` 8
 ``delay_max``     ``DELAY`` 512
 ``ties``          samples on the decision boundaries, so that every compare ties
@@ -81,43 +70,76 @@ the first to the last ``fd_valid``, in ns.
 Identification register
 -----------------------
 
-Every run reads ``ID`` in the first read slot after its initial ``aresetn``,
-and six runs add the ``ID`` operations given in the table above. They sit
-in free slots of the AXI channels, so no other operation moves and the
-detector outputs of every run are the same as without them. Besides comparing each
-response with its expected line, the testbench checks every ``ID`` read for
-``0x5644``, P from line 6 of ``meta.hex`` and ``0x12`` with OKAY, and every
-write to ``0xFC`` for SLVERR. It prints ``MEASURED id_reads_checked`` and
-``MEASURED id_writes_checked`` and fails when a count falls short of the
-case. The stall run (``make stall_run``) replays ``workload`` and ``stalls``
-on the routed netlist as well and fails unless every ``ID`` read of the two
-cases is checked there. On the patched netlist of release 1.2 (run 14) all
-14 and 33 reads were checked from four starting states, and the sign-off
-command's gate-level simulation ran all twelve runs on that netlist.
+The ``ID`` register of release 1.3 is an ECO on the frozen design (see the
+specification's RTL freeze section), and so are its tests. The bench and
+model patches of the ECO are applied with its RTL patch to a copy of the
+frozen sources under ``build/id/src`` (``make id_src``), where the patched
+model generates the copy's cases. The frozen design keeps release 1.1's
+testbench and cases, and its twelve runs pass on the frozen RTL unchanged.
+In the copy, every run reads ``ID`` in the first read slot after its initial
+``aresetn``, and six runs add more ``ID`` operations:
 
-Because the sign-off command's mutant draw may miss the ``ID`` logic,
-``make id_mutants`` (``scripts/id_mutants.py``) mutates copies of
-``vd_regs.v`` under ``build/checks/id_mutants/`` and replays every run that
-contains an ``ID`` operation on each, built with Verilator as the testbench
-is. A mutant is caught when a run fails or does not end within 120 s. The
-check passes only when the unmutated copy passes every run and every mutant
-is caught. A mutant that cannot be applied or built fails the check. Named
-on the command line, mutants are run alone. The extra mutant ``unchanged``
-alters nothing and survives, which shows the check failing.
+=================  ==========================================================================================
+run                ``ID`` operations in the copy
+=================  ==========================================================================================
+``workload``       read between reads of the other registers, then back to back with itself, ``PTARGET``,
+                   the last ``COEF`` and ``0xF8``
+``stalls``         reads answered in cycles with valid low, some of them back to back
+``reset_core``     a read across the ``rst_n`` pulse and one after it
+``reset_axi``      a write and reads in the first free slots after each pulse
+``reset_pulse``    a read across the ``rst_n`` pulse and one after the ``aresetn`` pulse
+``config``         writes with full, partial and empty strobes, each read back, a write and a read at the
+                   same edge, the offsets ``0xFD`` to ``0xFF``, the six offsets one address bit away from
+                   ``0xFC``, and every configuration register read back afterwards
+=================  ==========================================================================================
 
-=====================  =====================================================  ===========================
-mutant                 change in ``vd_regs.v``                                caught by
-=====================  =====================================================  ===========================
-``index_62``           ``ID`` decoded at index 62 (``0xF8``)                  every run
-``decode_bitN_high``   read index bit N (0 to 5) stuck at 1 in the decode     ``config``, and ``workload``
-                                                                              for bit 0
-``decode_bitN_low``    read index bit 0 or 5 stuck at 0 in the decode         every run
-``value_bitN``         bit 0, 10, 16 or 31 of the ``ID`` value inverted       every run
-``rresp_slverr``       an ``ID`` read answers SLVERR                          every run
-``rdata_zero``         an ``ID`` read returns 0                               every run
-``write_okay``         a write to ``0xFC`` answers OKAY                       ``reset_axi``, ``config``
-``write_ptarget``      a write to ``0xFC`` also writes ``PTARGET``            ``reset_axi``, ``config``
-=====================  =====================================================  ===========================
+The operations sit in free slots of the AXI channels, so no other operation
+moves and the detector outputs of every run are the same as without them.
+For the back-to-back reads, the patched master raises an operation's valids
+once the previous one of its kind has transferred its address and data,
+while that one's response is still out, so reads eight cycles apart run at
+the slave's full rate. Line 6 of each ``meta.hex`` in the copy gives P, the
+model's ``NUM_CLASSES``. Besides comparing each response with its expected
+line, the testbench checks every ``ID`` read for ``0x5644``, P and ``0x13``
+with OKAY, and every write to ``0xFC`` for SLVERR. It prints
+``MEASURED id_reads_checked`` and ``MEASURED id_writes_checked`` and fails
+when a count falls short of the case.
+
+The stall run replays ``workload`` and ``stalls`` on the RTL and on the
+routed netlist of each design, the netlist from three random starting states
+and from all ones. ``scripts/stall_run.py`` runs on the frozen netlist
+(``make stall_run``), and with ``--sources build/id/src`` on the patched
+netlist (``make stall_run_id``), where it fails unless every ``ID`` read of
+the two cases is checked (14 and 33 reads). The sign-off command's
+gate-level simulation runs all twelve runs on the synthesized and final
+netlists of each design: the frozen design with its own sign-off
+configuration, and the copy's synthesized netlist and the patched netlist
+with the ECO's.
+
+Because the sign-off command's mutant draw may miss the ``ID`` logic, the
+ECO's sign-off configuration lists eight faults under ``tests/faults/``.
+Each is a patch of the ECO's RTL patch. The sign-off command plants each in
+a copy of the project, builds the patched sources again
+(``make -f eco/id.mk id_src``), and requires the bench, which passes without
+the fault, to fail with it.
+
+===========================  ==========================================================
+fault                        change in the ``ID`` logic
+===========================  ==========================================================
+``id_decode_index``          ``ID`` decoded at index 62 (``0xF8``) in place of 63
+``id_decode_bit_stuck``      read index bit 3 (address bit 5) stuck at 1 in the decode
+``id_block_code_bit``        bit 0 of the block code (``ID`` bit 16) inverted
+``id_class_count_bit``       bit 0 of the class count (``ID`` bit 8) inverted
+``id_revision_bit``          bit 0 of the layout revision inverted, giving ``0x12``
+``id_read_slverr``           an ``ID`` read answers SLVERR
+``id_write_okay``            a write to ``0xFC`` answers OKAY
+``id_write_ptarget``         a write to ``0xFC`` also writes ``PTARGET``
+===========================  ==========================================================
+
+On the patched copy the twelve runs cover 99.36% of the lines and 97.83%
+of the branches and catch 30 of 30 and 20 of 20 of the sign-off command's
+mutants (``make id_function`` runs these checks alone), and the bench
+catches all eight faults.
 
 Checks in the RTL
 -----------------

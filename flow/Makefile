@@ -135,9 +135,12 @@ $(ECO_BUILD)/6_eco_routed.hash: $(ECO_BUILD)/6_eco_netlist.odb FORCE
 	$(call hash_stamp,$(ECO_TOP_LAYER) $(ECO_ROUTE_THREADS),$(ECO_BUILD)/6_eco_netlist.def \
 		$(ECO_BUILD)/reports/6_eco_nets.txt $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco_wires.tcl $(FLOW_DIR)/eco_route.tcl)
 
+ECO_ROUTE_ENV = $(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
+
 $(ECO_BUILD)/6_eco_routed.def: $(ECO_BUILD)/6_eco_routed.hash
-	$(call run_stage,6_eco_route,$(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
-		ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
+	$(call run_stage,6_eco_probe,$(ECO_ROUTE_ENV) ECO_PASS=probe $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
+	$(call run_stage,6_eco_route,$(ECO_ROUTE_ENV) ECO_PASS=final $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
 
 $(ECO_BUILD)/6_final.hash: $(ECO_BUILD)/6_eco_routed.def FORCE
 	$(call hash_stamp,splice,$(ECO_BUILD)/6_eco_netlist.odb $(ECO_BUILD)/6_eco_routed.def \

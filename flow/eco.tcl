@@ -174,11 +174,6 @@ proc net_point {net} {
 set used {}
 set touched {}
 
-# the old wires of every net whose pins change are removed, and incremental routing connects them again
-source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
 # decode of offset 0xFC
 # the index registers' QN outputs are low for a 1, so a NOR2 pair gives the AND of two bits
 set index_nets {}

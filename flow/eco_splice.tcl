@@ -17,11 +17,18 @@ set block [ord::get_db_block]
 set channel [open $reports/6_eco_nets.txt]
 set patch [split [string trim [read $channel]] \n]
 close $channel
-set wiring [def_wiring $results/6_eco_routed.def $patch]
-foreach name $patch {
+set channel [open $reports/6_eco_release.txt]
+set release [split [string trim [read $channel]] \n]
+close $channel
+foreach name $release {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+set routed [concat $patch $release]
+set wiring [def_wiring $results/6_eco_routed.def $routed]
+foreach name $routed {
     wire_from_paths [$block findNet $name] [dict get $wiring $name]
 }
-puts "eco: wiring of [llength $patch] nets spliced"
+puts "eco: wiring of [llength $patch] patch nets and [llength $release] released nets spliced"
 
 write_db $results/6_final.odb
 write_def $results/6_final.def

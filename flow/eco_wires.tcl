@@ -161,3 +161,22 @@ proc hold_wire {net} {
     }
     $net setSpecial
 }
+
+# a held net's special shapes, layer or via first
+proc special_shapes {net} {
+    set shapes {}
+    foreach special [$net getSWires] {
+        foreach box [$special getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                lappend shapes [list [[$via getTopLayer] getName] [$via getName]]
+            } else {
+                lappend shapes [list [[$box getTechLayer] getName]]
+            }
+        }
+    }
+    return $shapes
+}

@@ -11,7 +11,7 @@ gds = "build/eco/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the ID register rewires spare gates of the frozen layout on M1 to M5 only"
 
 [[macro]]
@@ -72,6 +72,48 @@ built = "build/eco/views/pewter_vd_SS.lib"
 [[rebuilt]]
 committed = "views/pewter_vd_FF.lib"
 built = "build/eco/views/pewter_vd_FF.lib"
+
+# targets of the metal-only release: release 1.1's margins kept, every cell in place, and no wire moved beyond
+# the patch's 68 nets
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "nets_rerouted"
+max = 68
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
 
 # ID logic faults, planted in the patch and carried to the copy by id_src
 
