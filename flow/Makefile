@@ -30,7 +30,7 @@ ECO_BUILD ?= build/eco
 ECO_BASE ?= $(FLOW_BUILD)/6_final.odb
 LAYOUT_REVISION ?= 0x13
 ECO_TOP_LAYER ?= M5
-ECO_ROUTE_THREADS ?= 8
+ECO_ROUTE_THREADS ?= 12
 ifeq ($(LAYOUT),eco)
 FINAL_BUILD := $(ECO_BUILD)
 else ifeq ($(LAYOUT),base)
@@ -131,24 +131,41 @@ $(ECO_BUILD)/6_eco_netlist.odb: $(ECO_BUILD)/6_eco_netlist.hash
 		ECO_BASE=$(ECO_BASE) LAYOUT_REVISION=$(LAYOUT_REVISION) NUM_CLASSES=$(NUM_CLASSES) \
 		$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
-$(ECO_BUILD)/6_eco_routed.hash: $(ECO_BUILD)/6_eco_netlist.odb FORCE
-	$(call hash_stamp,$(ECO_TOP_LAYER) $(ECO_ROUTE_THREADS),$(ECO_BUILD)/6_eco_netlist.def \
-		$(ECO_BUILD)/reports/6_eco_nets.txt $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco_wires.tcl $(FLOW_DIR)/eco_route.tcl)
+$(ECO_BUILD)/6_final.hash: $(ECO_BUILD)/6_eco_netlist.odb FORCE
+	$(call hash_stamp,$(ECO_TOP_LAYER) $(ECO_ROUTE_THREADS) $(ECO_ROUNDS),$(ECO_BUILD)/6_eco_netlist.def \
+		$(ECO_BUILD)/reports/6_eco_nets.txt $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/eco_wires.tcl $(FLOW_DIR)/eco_route.tcl \
+		$(FLOW_DIR)/eco_splice.tcl $(FLOW_DIR)/eco_check.tcl)
 
 ECO_ROUTE_ENV = $(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
 	ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
 
-$(ECO_BUILD)/6_eco_routed.def: $(ECO_BUILD)/6_eco_routed.hash
-	$(call run_stage,6_eco_probe,$(ECO_ROUTE_ENV) ECO_PASS=probe $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
-	$(call run_stage,6_eco_route,$(ECO_ROUTE_ENV) ECO_PASS=final $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
-
-$(ECO_BUILD)/6_final.hash: $(ECO_BUILD)/6_eco_routed.def FORCE
-	$(call hash_stamp,splice,$(ECO_BUILD)/6_eco_netlist.odb $(ECO_BUILD)/6_eco_routed.def \
-		$(FLOW_DIR)/eco_wires.tcl $(FLOW_DIR)/eco_splice.tcl)
+# The router does not apply every rule (corner spacing) between its wires and the held nets' special shapes, so
+# each round splices its routes into the database and checks them with every net a routed net again. A marker
+# on the patch becomes a keep-out, and the next round routes only the patch nets in markers, on the layout that
+# the round before left.
+ECO_ROUNDS ?= 6
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash
-	$(call run_stage,6_eco_splice,$(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
+	rm -f $(ECO_BUILD)/reports/6_eco_keepouts.txt $(ECO_BUILD)/reports/6_eco_check_*.rpt $(ECO_BUILD)/reports/6_eco_route_*.txt
+	$(call run_stage,6_eco_probe,$(ECO_ROUTE_ENV) ECO_PASS=probe $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
+	cat $(ECO_BUILD)/reports/6_eco_nets.txt $(ECO_BUILD)/reports/6_eco_release.txt > $(ECO_BUILD)/reports/6_eco_route_1.txt
+	touch $(ECO_BUILD)/reports/6_eco_keepouts.txt
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  if [ $$round -eq 1 ]; then start=6_eco_netlist; else start=6_final; fi; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_round ROUND=$$round START=$$start \
+	    || { rm -f $@; exit 1; }; \
+	  if [ ! -s $(ECO_BUILD)/reports/6_eco_route_$$((round + 1)).txt ]; then exit 0; fi; \
+	done; rm -f $@; echo "eco: markers on the patch after $(ECO_ROUNDS) rounds"; exit 1
+
+.PHONY: eco_round
+eco_round:
+	$(call run_stage,6_eco_route_$(ROUND),$(ECO_ROUTE_ENV) ECO_PASS=final ECO_ROUTE_DEF=$(ECO_BUILD)/$(START).def \
+		ECO_ROUTE_LIST=$(ECO_BUILD)/reports/6_eco_route_$(ROUND).txt $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
+	$(call run_stage,6_eco_splice_$(ROUND),$(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
+		ECO_SPLICE_DB=$(ECO_BUILD)/$(START).odb ECO_ROUTE_LIST=$(ECO_BUILD)/reports/6_eco_route_$(ROUND).txt \
 		$(OPENROAD) $(FLOW_DIR)/eco_splice.tcl)
+	$(call run_stage,6_eco_check_$(ROUND),$(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
+		ECO_ROUND=$(ROUND) $(OPENROAD) $(FLOW_DIR)/eco_check.tcl)
 
 # GDS as ORFS streams it, through a run-time copy of the platform's .lyt whose LEF paths count from the DEF's folder
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -4,31 +4,26 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 # router markers
+# The router saw the keep-outs and the held nets' special shapes; eco_check.tcl judges the spliced layout.
 set channel [open $reports/6_eco_drc.rpt]
-set markers [regexp -all {violation type:} [read $channel]]
+puts "eco: the router left [regexp -all {violation type:} [read $channel]] markers"
 close $channel
-if {$markers} {
-    error "eco: the patch routing left $markers markers (6_eco_drc.rpt)"
-}
 
-# patch wiring into the patched database
-read_db $results/6_eco_netlist.odb
+# routed wiring into the database
+read_db $::env(ECO_SPLICE_DB)
 set block [ord::get_db_block]
-set channel [open $reports/6_eco_nets.txt]
-set patch [split [string trim [read $channel]] \n]
-close $channel
-set channel [open $reports/6_eco_release.txt]
-set release [split [string trim [read $channel]] \n]
-close $channel
-foreach name $release {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+set routed [read_names $::env(ECO_ROUTE_LIST)]
+foreach name $routed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
-set routed [concat $patch $release]
 set wiring [def_wiring $results/6_eco_routed.def $routed]
 foreach name $routed {
     wire_from_paths [$block findNet $name] [dict get $wiring $name]
 }
-puts "eco: wiring of [llength $patch] patch nets and [llength $release] released nets spliced"
+puts "eco: wiring of [llength $routed] nets spliced"
 
 write_db $results/6_final.odb
 write_def $results/6_final.def

@@ -59,7 +59,8 @@ proc def_wiring {file names} {
             } elseif {$token eq "RECT"} {
             } elseif {$path eq ""} {
                 lappend path [list layer $token]
-            } elseif {[regexp {^(MASK|VIRTUAL|STYLE|TAPER|TAPERRULE)$} $token]} {
+            } elseif {$token eq "TAPER"} {
+            } elseif {[regexp {^(MASK|VIRTUAL|STYLE|TAPERRULE)$} $token]} {
                 error "eco: $token in the wiring of [dict get $wanted $name] not handled"
             } else {
                 lappend path [list via $token]
@@ -179,4 +180,12 @@ proc special_shapes {net} {
         }
     }
     return $shapes
+}
+
+# net names from a file, one a line
+proc read_names {file} {
+    set channel [open $file]
+    set names [lsearch -all -inline -not [split [read $channel] \n] {}]
+    close $channel
+    return $names
 }
