@@ -143,7 +143,7 @@ ECO_ROUTE_ENV = $(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/re
 # each round splices its routes into the database and checks them with every net a routed net again. A marker
 # on the patch becomes a keep-out, and the next round routes only the patch nets in markers, on the layout that
 # the round before left.
-ECO_ROUNDS ?= 6
+ECO_ROUNDS ?= 10
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash
 	rm -f $(ECO_BUILD)/reports/6_eco_keepouts.txt $(ECO_BUILD)/reports/6_eco_check_*.rpt $(ECO_BUILD)/reports/6_eco_route_*.txt
