@@ -65,3 +65,51 @@ release 1.1's figures: setup at SS +54.7 ps, hold +8.1 ps, power 39.43 mW,
 wire 277,359 um, 53,447 synthesized cells. Every own check passed,
 ``check_base`` among them, and ``check_hold`` gave +26.8 ps on SRAM input
 pins and +8.1 ps elsewhere at FF in both modes, as in release 1.1.
+
+Run 17: routing the patch alone
+-------------------------------
+
+Run 17 developed the ECO stage on release 1.1's routed database (run 10's
+``6_final.odb``, which the rebuilt base equals), in the project checkout.
+``flow/eco.tcl`` makes the same netlist edit as release 1.2 with revision
+``0x13``: 38 spares, 68 patch nets (one fewer tie-high net than 1.2's 69).
+It no longer routes; it removes the patch nets' wires and writes the
+patched database and DEF.
+
+``flow/eco_route.tcl`` reads that DEF into a scratch session, makes every
+other net special with its wires and vias as special shapes, and routes the
+patch on M2 to M5 (global route: 68 nets, 2,395 um, no overflow). Its steps,
+in the order they were found:
+
+- Routed to the router's end, the patch kept two M2 shorts for 64
+  iterations (1,959 s): the held net ``_051033_`` runs over two pins of
+  spare group ``3_3`` that the patch must reach (``spare_3_3_low`` and
+  ``id_read_n``). A probe pass of 10 iterations now names each held net in
+  the router's markers, checks that its wiring lies on M1 to M5, and the
+  rounds after it route that net again as well: ``_051033_`` and
+  ``_052468_``, both on M1 to M5. The route then ended clean after 5
+  iterations (238 s).
+- ``flow/eco_splice.tcl`` parses the routed nets' wiring from the scratch
+  DEF and encodes it into the patched database, so every other net keeps
+  its wire as the base encoded it (the parser and encoder were seen to
+  reproduce 1,326 nets of the base exactly).
+- The sign-off command on that layout passed every check (``frozen`` among
+  them) but ``routing`` and ``drc``: 32 corner-spacing markers on M2 and M3
+  (``Corner Spacing``, 20 nm between convex corners) and 6 of the deck's
+  M3.S.6, each between a patch net and a held net. The router applies that
+  rule between its own wires but not against special shapes.
+- Twice the spacing for the patch nets (a non-default rule) left 163
+  router markers after 7 iterations and was stopped.
+- ``flow/eco_check.tcl`` now checks each round's spliced layout with the
+  router's rule check (``drt::check_drc``) over the patch's box plus 2 um,
+  where every net is a routed net again (84 s). A marker on a patch net
+  becomes a keep-out (its box and 40 nm around it, on its layer), and the
+  next round routes only the patch nets in markers, with the keep-outs, on
+  the previous round's layout. On release 1.1's database the first three
+  rounds left 35, 19 and 10 markers on the patch (23, 12 and 8 nets routed
+  again); the box also holds the base's own 237 markers, which sign-off
+  passes on release 1.1.
+- One rewired base net, ``_030854_`` (it loses a read data sink to the
+  patch), had an M6 segment with two V5 vias; routed again on M1 to M5 it
+  loses them, so V5 and M6 change by that one net. ``[frozen]`` lists it
+  under ``except`` with that reason.

@@ -7,10 +7,10 @@ pewter_vd,die_area_um2,18024.8
 pewter_vd,early_latency_spread_cycles,0
 pewter_vd,excepted_endpoints,0
 pewter_vd,exceptions,1
-pewter_vd,hold_slack_ns,0.008477
+pewter_vd,hold_slack_ns,0.008122
 pewter_vd,period_ns,1.176
-pewter_vd,power_mw,39.4399
-pewter_vd,setup_slack_ns,0.053163
-pewter_vd,synth_cells,53363
+pewter_vd,power_mw,39.4331
+pewter_vd,setup_slack_ns,0.054655
+pewter_vd,synth_cells,53447
 pewter_vd,timed_endpoints,19818
-pewter_vd,wire_length_um,278699
+pewter_vd,wire_length_um,277359
