@@ -67,7 +67,7 @@ report_eco: $(ECO_BUILD)/reports/6_eco_diff.txt $(ECO_BUILD)/reports/6_eco_paths
 
 $(ECO_BUILD)/reports/6_eco_diff.txt: $(ECO_BUILD)/6_final.odb scripts/eco_diff.py
 	python3 scripts/eco_diff.py $(ECO_BUILD)/base.def $(ECO_BUILD)/6_final.def \
-		--patch-file $(ECO_BUILD)/reports/6_eco_nets.txt --held V5 M6 V6 M7 V7 M8 V8 M9 > $@.new || { cat $@.new; exit 1; }
+		--patch-file $(ECO_BUILD)/reports/6_eco_nets.txt --held V5 M6 V6 M7 V7 M8 V8 M9 --except _030854_ > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 

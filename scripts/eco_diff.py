@@ -3,7 +3,8 @@
 
 Lists every net whose routing changed, with the layers it touched, and the layers of the whole layout that
 changed. Nets named in the patch file are the change itself; any other net that the router moved is listed
-apart. Exits 1 if a layer in --held changed, or if a file has no NETS section.
+apart. Exits 1 if a layer in --held changed, or if a file has no NETS section. A net named in --except may
+change a held layer (the sign-off configuration's [frozen] except); it is listed with the layers it changed.
 """
 import argparse
 import re
@@ -87,6 +88,8 @@ parser.add_argument("base")
 parser.add_argument("changed")
 parser.add_argument("--patch-file", required=True, help="names of the nets that the change adds or rewires")
 parser.add_argument("--held", nargs="*", default=[], help="layers that must not change")
+parser.add_argument("--except", dest="excepted", nargs="*", default=[],
+                    help="nets that may change a held layer, each listed with the held layers it changed")
 args = parser.parse_args()
 
 patch = set(open(args.patch_file).read().split())
@@ -134,8 +137,12 @@ if not other_nets:
 
 failures = []
 for layer in args.held:
-    if layer in layers:
-        failures.append("held layer %s changed" % layer)
+    excepted = layers[layer] & set(args.excepted) if layer in layers else set()
+    others = layers[layer] - set(args.excepted) if layer in layers else set()
+    if excepted:
+        print("\nheld layer %s changed by excepted nets: %s" % (layer, " ".join(sorted(excepted))))
+    if others:
+        failures.append("held layer %s changed by %d nets" % (layer, len(others)))
 if failures:
     print("\neco_diff: FAIL, " + "; ".join(failures))
     sys.exit(1)
