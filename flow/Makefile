@@ -43,16 +43,20 @@ FINAL_ENV = $(FLOW_ENV) RESULTS_DIR=$(FINAL_BUILD) REPORTS_DIR=$(FINAL_BUILD)/re
 # A stage runs again only when the hash of its inputs changes. The stamp is rewritten only then, so dates
 # alone never start a stage.
 define hash_stamp
-	@mkdir -p $(dir $@) $(FLOW_BUILD)/logs
+	@mkdir -p $(dir $@) $(LOG_DIR)
 	@{ echo '$(1)'; cat $(2); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# a stage's log lies beside its results: build/eco/logs for the ECO's targets, build/flow/logs for the rest
+LOG_DIR = $(if $(filter $(ECO_BUILD)/% eco_round,$@),$(ECO_BUILD),$(FLOW_BUILD))/logs
+
 define run_stage
-	@echo "$(1): $(FLOW_BUILD)/logs/$(1).log"
+	@mkdir -p $(LOG_DIR)
+	@echo "$(1): $(LOG_DIR)/$(1).log"
 	@start=$$(date +%s); \
-	$(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
-	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/$(1).log
+	$(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/$(1).log
 endef
 
 .PHONY: synth floorplan place scan cts route final final_timing check_floorplan check_floorplan_final clean_flow FORCE
