@@ -1,4 +1,4 @@
-Runs 16 to 19: release 1.3, the ID register in the ECO form
+Runs 16 to 20: release 1.3, the ID register in the ECO form
 ===========================================================
 
 Release 1.3 carries the ``ID`` register of release 1.2 (layout revision
@@ -6,8 +6,10 @@ Release 1.3 carries the ``ID`` register of release 1.2 (layout revision
 rebuilt by make, the change is a set of patches applied to a copy, and the
 patch nets are routed alone with every other net's wiring held. Run 16
 showed where the build still depended on its folder, run 17 developed the
-patch routing on release 1.1's database, run 18 is ``make signoff`` in a
-fresh clone and run 19 the release runs.
+patch routing on release 1.1's database, run 18 rebuilt the base in a
+fresh clone (its ECO was cut off when the machine stopped), run 19 is the
+release build and sign-off on a new machine from an empty ``build/``, and
+run 20 the release runs.
 
 Run 16: the tree stage in four folders
 --------------------------------------
@@ -40,8 +42,8 @@ run 10 (release 1.1)                     ``18d5ff36…``    --
 The start needs the privilege to create a mount namespace (root, as CI and
 the flow run here).
 
-The frozen design rebuilt
--------------------------
+Run 18: the frozen design rebuilt
+---------------------------------
 
 Run 18 is a fresh clone in a folder other than the project checkout, with
 an empty ``build/`` link and an empty ``HOME``, made at d79cdcc (the frozen
@@ -113,3 +115,110 @@ in the order they were found:
   patch), had an M6 segment with two V5 vias; routed again on M1 to M5 it
   loses them, so V5 and M6 change by that one net. ``[frozen]`` lists it
   under ``except`` with that reason.
+
+Run 19: release 1.3 built and signed off
+----------------------------------------
+
+Run 19 ran on a new machine, in a checkout laid anew at f9dd2f6 with
+nothing uncommitted and ``build/`` linked to an empty folder. It ran the
+targets of ``make signoff`` in their order, with the ECO's build beside the
+base's sign-off: ``make final`` (the base), then ``make LAYOUT=eco
+DRC_JOBS=6 final views drc report_eco report_valid_copies report_hold``
+while ``make LAYOUT=base signoff_layout`` signed off the base, and then
+``make LAYOUT=eco signoff_layout``. Thread counts are the committed ones (4
+in the stages, 8 in detailed routing, 12 in the ECO's routing rounds).
+
+The base
+~~~~~~~~
+
+``make final`` took 2,946 s (synthesis 68 s, placement 187 s, scan 22 s,
+the tree 476 s, routing 2,148 s). The tree stage's database equals run 10's
+and run 18's byte for byte (``18d5ff36…``), on another machine, and
+``make check_base`` passed: 287,245 cells in all 64 buckets and every metal
+and via layer, signal and special, equal to release 1.1. The views equal
+``views/base/`` byte for byte. ``signoff run signoff/pewter_vd.toml
+--record``: SIGNOFF PASS, 29 passed (lock among them), with release 1.1's
+figures (setup +54.655 ps, hold +8.122 ps, 39.433 mW, 277,359 um, 53,447
+synthesized cells), so ``runs/signoff.csv`` kept its rows unchanged. Every
+own check passed; ``check_hold`` gave +26.8 ps on SRAM input pins and
++8.1 ps elsewhere at FF in both modes.
+
+The ECO
+~~~~~~~
+
+``flow/eco.tcl`` took 15 s: 38 spares, 68 patch nets. The probe pass left
+2 markers (206 s) and released ``_051033_`` and ``_052468_``. The rounds (excerpt in
+``runs/reports/eco_rounds.txt``):
+
+=====  ===========  ==========  ===============  =================  ========
+round  nets routed  keep-outs   markers on the   markers in the     time (s)
+                                patch after      patch's box
+=====  ===========  ==========  ===============  =================  ========
+1      70           0           35               272                257
+2      23           35          19               256                303
+3      12           54          10               243                235
+4      8            64          6                243                181
+5      5            70          0                237                178
+=====  ===========  ==========  ===============  =================  ========
+
+Round times are route, splice and rule check together (the routes took
+182, 230, 164, 110 and 103 s, the splices 8 or 9 s, the checks 62 to
+67 s); the probe took 206 s, and the ECO stage about 23 minutes in all. The 237
+markers left in the box are the base's own, all between base nets, which
+sign-off passes on release 1.1 and here. The first three rounds repeat
+run 17's counts exactly.
+
+``scripts/eco_diff.py`` then failed on V5 and M6, as it should: the
+rewired net ``_030854_`` loses its M6 segment and two V5 vias. It now takes
+the nets of ``[frozen] except`` (4cf1e3a), lists them with the held layers
+they changed, and still fails on any other net. 70 nets changed wiring
+(68 of the patch, the two released); M1 to M5 and V1 to V4 changed, V5 and
+M6 by ``_030854_`` alone, V6 to M9 not at all. The patch's wire is
+2,429.1 um.
+
+Timing through the patched nets (``runs/reports/eco_paths.txt``): worst
+setup +1,335.6 ps and hold +63.2 ps at SS, +1,774.9 ps and +26.2 ps at FF.
+
+The whole-die DRC of the ECO's GDS (``runs/reports/drc_whole_die.txt``):
+55,559 markers in the same 17 rules as release 1.1's 55,567, equal rule by
+rule but M4.S.5 (766 to 760) and V5.M6.AUX.2 (6,785 to 6,783).
+
+The views were committed (9d72c3f; the LEF equals release 1.2's, the
+Liberty differs from 1.2's in the ``s_axi_rdata`` pins' load and arcs by
+under 0.1 fF and 0.4 ps). ``signoff run signoff/pewter_vd_id.toml
+--record``: SIGNOFF PASS, 31 passed, with ``frozen`` (14 items: cells,
+pins, pin order, outline, ports and the eight held layers, V5 and M6 with
+one change each allowed by ``except``), ``equiv``, ``rtl`` and ``faults``
+(8 of 8, each failing the bench) judged, and the 14 goals met (setup
++54.633 ps, hold +8.031 ps, 70 nets rerouted of 70 allowed, no cell added,
+removed, moved or resized, insertion 239.2 ps, port skew 22.8 ps, IR
+0.98%). Every own check passed on the patched copy and layout.
+
+================================  ===============  ===============  ===============
+figure                            1.1 (run 10)     1.2 (run 14)     1.3 (run 19)
+================================  ===============  ===============  ===============
+masks changed against 1.1         --               13               11
+nets rerouted                     --               25,569           70
+spare gates used                  0                38               38
+setup at SS                       +54.7 ps         +53.2 ps         +54.6 ps
+hold at FF                        +8.1 ps          +8.5 ps          +8.0 ps
+FF hold, SRAM input pins          +26.8 ps         +27.4 ps         +26.8 ps
+power at SS                       39.43 mW         39.44 mW         39.44 mW
+wire length                       277,359 um       278,699 um       278,867 um
+sign-off DRC and router           0 and 0          0 and 0          0 and 0
+whole-die DRC                     55,567, 17       55,464, 17       55,559, 17
+                                  rules            rules            rules
+================================  ===============  ===============  ===============
+
+Run 20: the release runs
+------------------------
+
+``signoff run --release -j 8`` on each configuration, in the project
+checkout on run 19's build, each with its own ``--out``:
+``signoff/pewter_vd.toml`` gave SIGNOFF PASS, 30 passed, nothing open; and
+``signoff/pewter_vd_id.toml`` gave SIGNOFF PASS, 32 passed, nothing open
+(the eight faults run again and caught, and ``record`` compared the run's
+figures with the rows of run 19 in ``runs/signoff.csv``: 17 of 17 equal).
+The base's run compared its figures with release 1.1's rows, which run 19
+left unchanged. Later commits change only the folder of the ECO's logs
+(6165a2f), the records and the documents.

@@ -186,3 +186,58 @@ something follows the table.
      - 0 router, 0 deck
      - 6,858.0 (final)
      - :doc:`013-release-1-2`
+   * - 16 the tree stage in four folders (release 1.1's inputs)
+     - ab1570a
+     - 4
+     - clock tree; equal databases only with ``fixed_root.sh``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`014-release-1-3`
+   * - 17 ECO development on release 1.1's database
+     - d79cdcc to 9bbf2e0
+     - 4
+     - ECO routing rounds; dev sign-off failed routing and drc (corner spacing) before the rounds
+     - --
+     - --
+     - --
+     - 0
+     - 10 markers on the patch after round 3
+     - 6,858.0 (final)
+     - :doc:`014-release-1-3`
+   * - 18 base rebuilt in a fresh clone
+     - d79cdcc, c6a66cd
+     - 4
+     - GDS of the base, SIGNOFF PASS, check_base PASS; ECO cut off by a machine stop
+     - +54.7 (extracted)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0 router, 0 deck
+     - 6,858.0 (final)
+     - :doc:`014-release-1-3`
+   * - 19 release 1.3 build on a new machine, empty ``build/``
+     - f9dd2f6, views 9d72c3f
+     - 4
+     - base and ECO GDS, SIGNOFF PASS on both, check_base PASS
+     - +54.6 (extracted, ECO)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0 router, 0 deck
+     - 6,858.0 (final)
+     - :doc:`014-release-1-3`
+   * - 20 release 1.3
+     - 9d72c3f
+     - 4
+     - ``signoff run --release`` on both configurations of run 19
+     - +54.6 (extracted, ECO)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0 router, 0 deck
+     - 6,858.0 (final)
+     - :doc:`014-release-1-3`

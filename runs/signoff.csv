@@ -14,3 +14,18 @@ pewter_vd,setup_slack_ns,0.054655
 pewter_vd,synth_cells,53447
 pewter_vd,timed_endpoints,19818
 pewter_vd,wire_length_um,277359
+pewter_vd_id,bench_early_latency_cycles,8
+pewter_vd_id,bench_throughput_gbps,1.7007
+pewter_vd_id,cell_area_um2,6858.04
+pewter_vd_id,core_area_um2,16632.1
+pewter_vd_id,die_area_um2,18024.8
+pewter_vd_id,early_latency_spread_cycles,0
+pewter_vd_id,excepted_endpoints,0
+pewter_vd_id,exceptions,1
+pewter_vd_id,hold_slack_ns,0.008031
+pewter_vd_id,period_ns,1.176
+pewter_vd_id,power_mw,39.44
+pewter_vd_id,setup_slack_ns,0.054633
+pewter_vd_id,synth_cells,53426
+pewter_vd_id,timed_endpoints,19818
+pewter_vd_id,wire_length_um,278867
