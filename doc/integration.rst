@@ -99,26 +99,26 @@ IR drop
 
 The static drop was analysed at SS (0.63 V) with the cells at the activity of
 the workload run and each SRAM taken at 1.0 mW. On that run the block draws
-|power| at SS (run |run|). Power and drop are estimates (see Estimates).
+39.44 mW at SS (run 19). Power and drop are estimates (see Estimates).
 
 =====  ================  ======================  ======
 rail   drop              worst point             run
 =====  ================  ======================  ======
-VDD    |vdd_drop|        |vdd_point|             |run|
-VSS    |vss_drop|        |vss_point|             |run|
+VDD    0.78% (4.91 mV)   (27.3, 8.4)             19
+VSS    0.98% (6.17 mV)   (27.3, 8.1)             19
 =====  ================  ======================  ======
 
 Run 4, with M8 and M9 at a 21.6 um pitch, had 2.41% on ``VDD``.
 
 The sign-off configuration names no supply source, so the analysis held each
 of the 14 M9 straps of a rail at the ideal supply along its whole length. The
-|ir_worst| therefore holds only for an SoC grid that feeds every strap along
+0.98% therefore holds only for an SoC grid that feeds every strap along
 its length. A sparser feed makes the block's own drop larger and must be
 analysed at the SoC level with the block's layout.
 
 In a hierarchy the drops of the levels add, so the 2% limit is shared out
 between them. The block was signed off against the whole 2%. If the block
-keeps its measured |ir_worst|, the SoC grid may drop at most |soc_drop| from
+keeps its measured 0.98%, the SoC grid may drop at most 1.02% from
 its supply to the block's M9 pins.
 
 Clocks
@@ -139,23 +139,23 @@ master likewise for ``aclk``. The cap is 350 ps on both clocks.
 =====  ======  ===================  ==========================  ======
 clock  corner  mean insertion (ps)  port registers from mean    run
 =====  ======  ===================  ==========================  ======
-clk    SS      |clk_ss_mean|        |clk_ss_ports|              |run|
-clk    TT      |clk_tt_mean|        |clk_tt_ports|              |run|
-clk    FF      |clk_ff_mean|        |clk_ff_ports|              |run|
-aclk   SS      |aclk_ss_mean|       |aclk_ss_ports|             |run|
-aclk   TT      |aclk_tt_mean|       |aclk_tt_ports|             |run|
-aclk   FF      |aclk_ff_mean|       |aclk_ff_ports|             |run|
+clk    SS      216.0                22.5 ps                     19
+clk    TT      160.9                17.3 ps                     19
+clk    FF      129.7                14.4 ps                     19
+aclk   SS      239.2                8.1 ps                      19
+aclk   TT      176.3                6.9 ps                      19
+aclk   FF      139.8                6.4 ps                      19
 =====  ======  ===================  ==========================  ======
 
 Arrivals are taken midway between the early and late arrival with the 5%
 derates, over the flip-flops of each clock (SRAMs and clock gates excluded).
-At SS the latest ``clk`` register is at |clk_latest_mid| and the latest
-``aclk`` register at |aclk_latest_mid| on the same midway measure, and
-|clk_latest| and |aclk_latest| as late arrivals with the derate (the
-project's clock-tree check, run |run|). Port registers must lie within 30 ps
+At SS the latest ``clk`` register is at 238.9 ps and the latest
+``aclk`` register at 247.5 ps on the same midway measure, and
+257.6 ps and 265.3 ps as late arrivals with the derate (the
+project's clock-tree check, run 19). Port registers must lie within 30 ps
 of the mean. In the shift mode, where every register counts as a port
-register, the largest distance is |shift_ports|. The means and port-register
-distances come from the sign-off clocks check of run |run|. The clock report
+register, the largest distance is 22.8 ps. The means and port-register
+distances come from the sign-off clocks check of run 19. The clock report
 in ``runs/reports/cts_clocks.txt`` (run 10) is taken before routing, with
 placement-estimated wires, and reads higher.
 
@@ -168,7 +168,7 @@ hold while their reads have hundreds of picoseconds of setup slack. Their
 clock pins arrive 142.8 to 160.8 ps at SS and 91.8 to 108.8 ps at FF (run 10), against the
 flip-flops' means in the table above. Paths into an SRAM input have at least
 20 ps of hold slack at FF by the flow's constraints; the worst is
-|sram_hold| (run |run|).
++26.8 ps (run 19).
 
 Port timing
 -----------
@@ -196,8 +196,8 @@ ports                                    clock  input      output
 =======================================  =====  =========  =========
 
 On this side of the boundary the block met timing at every corner in both
-modes, with |setup_ss| setup at SS and |hold_ff| hold at FF over all paths
-(run |run|).
+modes, with +54.6 ps setup at SS and +8.0 ps hold at FF over all paths
+(run 19).
 
 For the SoC's own timing the Liberty views take the place of these budgets.
 ``make views`` writes them at SS and FF, one OpenROAD session per corner, from
@@ -353,14 +353,14 @@ Known weaknesses
 ----------------
 
 - The SRAM's timing view is typical-only. Paths into its inputs keep at
-  least 20 ps of hold slack at FF for that (|sram_hold| at worst, run
-  |run|), but that margin and the 10% derate stand in for corners that the
+  least 20 ps of hold slack at FF for that (+26.8 ps at worst, run
+  19), but that margin and the 10% derate stand in for corners that the
   view lacks.
   Every minimum input delay is 0, so an input that changes before the
   block's mean clock arrival eats directly into its hold margin.
 - There are 680 hold buffers (run 10), 176 of them behind the input ports,
   whose minimum input delay is 0.
-- The ``aclk`` tree arrives later than the ``clk`` tree (|aclk_after_clk| at
+- The ``aclk`` tree arrives later than the ``clk`` tree (23.2 ps at
   SS in the insertion table), so the SoC has a different target for each
   clock.
 - The whole-die DRC of the block does not judge ACTIVE.LUP.1, whose 30 um
@@ -376,49 +376,17 @@ Known weaknesses
   (``flow/fixed_root.sh``), and the same two folders then gave byte-equal
   databases, equal to release 1.1's of run 10. Running them so needs the
   privilege to create a mount namespace. The committed views are those of
-  run |run|.
+  run 19.
 - ``make check_base`` compares the rebuilt layout with figures taken from
   release 1.1's routed database: every cell with its master, place and
   orientation, fill included, as checksums over 64 buckets, and the shapes
   of each metal and via layer as one checksum a layer. It failed as it
   should on a copy with one cell flipped (one bucket reported) and on one
   with one M6 segment moved (``wire.M6`` reported).
-- Release 1.3 changes metal only. The 68 nets of the patch, and the held
-  nets that the probe pass names, are routed again on M2 to M5, so
-  |nets_rerouted| nets and the layers |masks_changed| differ from release
-  1.1 (run |run|). The base layers, M6 to M9 with V6 to V8, and the wiring
-  of every other net are those of release 1.1.
-
-.. figures of the release 1.3 build, to be filled from its run
-
-.. |power| replace:: \|power\|
-.. |run| replace:: \|run\|
-.. |vdd_drop| replace:: \|vdd_drop\|
-.. |vdd_point| replace:: \|vdd_point\|
-.. |vss_drop| replace:: \|vss_drop\|
-.. |vss_point| replace:: \|vss_point\|
-.. |ir_worst| replace:: \|ir_worst\|
-.. |soc_drop| replace:: \|soc_drop\|
-.. |clk_ss_mean| replace:: \|clk_ss_mean\|
-.. |clk_ss_ports| replace:: \|clk_ss_ports\|
-.. |clk_tt_mean| replace:: \|clk_tt_mean\|
-.. |clk_tt_ports| replace:: \|clk_tt_ports\|
-.. |clk_ff_mean| replace:: \|clk_ff_mean\|
-.. |clk_ff_ports| replace:: \|clk_ff_ports\|
-.. |aclk_ss_mean| replace:: \|aclk_ss_mean\|
-.. |aclk_ss_ports| replace:: \|aclk_ss_ports\|
-.. |aclk_tt_mean| replace:: \|aclk_tt_mean\|
-.. |aclk_tt_ports| replace:: \|aclk_tt_ports\|
-.. |aclk_ff_mean| replace:: \|aclk_ff_mean\|
-.. |aclk_ff_ports| replace:: \|aclk_ff_ports\|
-.. |clk_latest_mid| replace:: \|clk_latest_mid\|
-.. |aclk_latest_mid| replace:: \|aclk_latest_mid\|
-.. |clk_latest| replace:: \|clk_latest\|
-.. |aclk_latest| replace:: \|aclk_latest\|
-.. |shift_ports| replace:: \|shift_ports\|
-.. |sram_hold| replace:: \|sram_hold\|
-.. |setup_ss| replace:: \|setup_ss\|
-.. |hold_ff| replace:: \|hold_ff\|
-.. |aclk_after_clk| replace:: \|aclk_after_clk\|
-.. |nets_rerouted| replace:: \|nets_rerouted\|
-.. |masks_changed| replace:: \|masks_changed\|
+- Release 1.3 changes metal only. The 68 nets of the patch, and the two
+  held nets that the probe pass names (``_051033_`` and ``_052468_``, which
+  run over pins of spare group ``3_3``), are routed again on M2 to M5, so
+  70 nets and the masks of M1 to M5 and V1 to V4 differ from release 1.1
+  (run 19). One rewired net, ``_030854_``, loses its single M6 segment and
+  two V5 vias, so V5 and M6 differ by that net: 11 masks change. V6 to V8,
+  M7 to M9 and the wiring of every other net are those of release 1.1.

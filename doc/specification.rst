@@ -488,8 +488,18 @@ patch then shorts against it, so a probe pass of 10 detailed-routing
 iterations first names each held net in such a short, and the final pass
 routes those nets again as well. The splice reads the routed wiring of these
 nets from the scratch DEF and writes it into the patched database. Every
-other net keeps its wire exactly, and M6 to M9 with V6 to V8 stay as
-released.
+other net keeps its wire exactly.
+
+The router applies the corner-spacing rule between its own wires but not
+against special shapes, so routing is done in rounds. After each splice the
+router's rule check runs over the patch's box, with every net a routed net
+again; a marker on a patch net becomes a keep-out on its layer, 40 nm wider
+on each side, and the next round routes only the patch nets in markers, on
+the layout that the previous round left. The stage fails if markers remain
+on the patch after 10 rounds. M7 to M9 with V6 to V8 stay as released, and
+so do V5 and M6 but for rewired nets of the base that had wiring there
+(``_030854_`` in release 1.3), which the sign-off configuration's
+``[frozen]`` table names with its reason.
 
 RTL freeze
 ----------

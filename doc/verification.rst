@@ -139,7 +139,8 @@ fault                        change in the ``ID`` logic
 On the patched copy the twelve runs cover 99.36% of the lines and 97.83%
 of the branches and catch 30 of 30 and 20 of 20 of the sign-off command's
 mutants (``make id_function`` runs these checks alone), and the bench
-catches all eight faults.
+catches all eight faults (the ECO's sign-off in run 19 and its release run,
+run 20).
 
 Checks in the RTL
 -----------------
