@@ -387,6 +387,8 @@ Known weaknesses
   held nets that the probe pass names (``_051033_`` and ``_052468_``, which
   run over pins of spare group ``3_3``), are routed again on M2 to M5, so
   70 nets and the masks of M1 to M5 and V1 to V4 differ from release 1.1
-  (run 19). One rewired net, ``_030854_``, loses its single M6 segment and
-  two V5 vias, so V5 and M6 differ by that net: 11 masks change. V6 to V8,
+  (run 19). One rewired net, ``_030854_``, loses its whole release 1.1
+  route, which led only to the sink that the patch takes away and held an
+  M6 segment and two V5 vias, so V5 and M6 differ by that deletion: 11
+  masks change, and no shape is added on V5 or above. V6 to V8,
   M7 to M9 and the wiring of every other net are those of release 1.1.
