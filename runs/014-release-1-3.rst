@@ -1,4 +1,4 @@
-Runs 16 to 20: release 1.3, the ID register in the ECO form
+Runs 16 to 21: release 1.3, the ID register in the ECO form
 ===========================================================
 
 Release 1.3 carries the ``ID`` register of release 1.2 (layout revision
@@ -8,8 +8,9 @@ patch nets are routed alone with every other net's wiring held. Run 16
 showed where the build still depended on its folder, run 17 developed the
 patch routing on release 1.1's database, run 18 rebuilt the base in a
 fresh clone (its ECO was cut off when the machine stopped), run 19 is the
-release build and sign-off on a new machine from an empty ``build/``, and
-run 20 the release runs.
+release build and sign-off on a new machine from an empty ``build/``, run 20
+the release runs, and run 21 ``make signoff`` as one command in a fresh
+clone.
 
 Run 16: the tree stage in four folders
 --------------------------------------
@@ -222,3 +223,19 @@ figures with the rows of run 19 in ``runs/signoff.csv``: 17 of 17 equal).
 The base's run compared its figures with release 1.1's rows, which run 19
 left unchanged. Later commits change only the folder of the ECO's logs
 (6165a2f), the records and the documents.
+
+Run 21: ``make signoff`` in a fresh clone
+-----------------------------------------
+
+Run 21 cloned 34b4f06 into a folder other than the project checkout, with
+``build/`` linked to an empty folder, and ran ``make signoff`` as one
+command under ``env -i`` with an empty ``HOME``: exit 0 in 8,568 s (base
+route 2,231 s, the tree 532 s, the ECO's probe 248 s). The frozen design:
+SIGNOFF PASS, 28 passed (lock not applicable in a clone), ``check_base``
+PASS and every own check passed. The ECO: the same five rounds with the
+same marker counts as run 19 (35, 19, 10, 6 and 0), ``eco_diff`` pass,
+SIGNOFF PASS, 30 passed (lock not applicable, ``record`` written), and
+every own check passed. Its ``--record`` left ``runs/signoff.csv`` equal
+to the committed one for both configurations, the base's and the ECO's
+DEF equal run 19's byte for byte, and the views of both equal the
+committed ``views/`` and ``views/base/``.

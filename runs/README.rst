@@ -241,3 +241,14 @@ something follows the table.
      - 0 router, 0 deck
      - 6,858.0 (final)
      - :doc:`014-release-1-3`
+   * - 21 ``make signoff`` in a fresh clone, one command
+     - 34b4f06
+     - 4
+     - base and ECO GDS, SIGNOFF PASS on both, record and views equal to run 19's
+     - +54.6 (extracted, ECO)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0 router, 0 deck
+     - 6,858.0 (final)
+     - :doc:`014-release-1-3`
