@@ -1,6 +1,12 @@
 NUM_CLASSES ?= 4
 SIGNOFF_CORES ?= 4
 
+# GRADE=1g selects the 1 GHz speed grade; empty, the 850 MHz products
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+
 include flow/Makefile
 include scripts/Makefile.checks
 include scripts/check_base.mk

@@ -1,6 +1,14 @@
 # clocks
-create_clock -name clk -period 1176 [get_ports clk]
-create_clock -name aclk -period 2352 -waveform {0 1176} [get_ports aclk]
+# periods in ps: the 850 MHz product by default; a speed grade gives clk's period as CLK_PERIOD_PS (sign-off's
+# mode variables, or the flow's environment), and aclk runs at half the rate from the same source, edge-aligned
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period 1176
+}
+set aclk_period [expr {2 * $clk_period}]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name aclk -period $aclk_period -waveform [list 0 $clk_period] [get_ports aclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -1,4 +1,8 @@
 ID_BUILD ?= build/id
+# A speed grade sets its own layout revision in the ID value (the patches carry release 1.3's 0x13) and its clk
+# period in ps. Left empty, the copy is the patches' alone, as the planted faults of the ID logic need.
+ID_REVISION ?=
+ID_CLOCK_PS ?=
 ID_SRC := $(ID_BUILD)/src
 ID_PATCHES := $(sort $(wildcard eco/id/*.patch))
 ID_FROZEN := design.json $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v model/*.py))
@@ -12,7 +16,8 @@ id_src: $(ID_SRC)/design.json
 
 $(ID_BUILD)/src.hash: FORCE
 	@mkdir -p $(dir $@)
-	@{ echo '$(NUM_CLASSES) $(ID_PATCHES) $(ID_FROZEN)'; cat eco/id.mk eco/id/design_json.py $(ID_PATCHES) $(ID_FROZEN); } \
+	@{ echo '$(NUM_CLASSES) $(ID_REVISION) $(ID_CLOCK_PS) $(ID_PATCHES) $(ID_FROZEN)'; \
+	  cat eco/id.mk eco/id/design_json.py eco/id/revision.py $(ID_PATCHES) $(ID_FROZEN); } \
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -24,9 +29,10 @@ $(ID_SRC)/design.json: $(ID_BUILD)/src.hash
 	for patch in $(ID_PATCHES); do \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s -d $(ID_SRC).new < $$patch || exit 1; \
 	done
+	$(if $(ID_REVISION),python3 eco/id/revision.py $(ID_SRC).new $(ID_REVISION))
 	python3 $(ID_SRC).new/model/make_cases.py --classes $(NUM_CLASSES) --out $(ID_SRC).new/tests/cases \
 		> $(ID_BUILD)/make_cases.log
-	python3 eco/id/design_json.py design.json $(ID_SRC) > $(ID_SRC).new/design.json
+	python3 eco/id/design_json.py design.json $(ID_SRC) $(ID_CLOCK_PS) > $(ID_SRC).new/design.json
 	mv $(ID_SRC).new $(ID_SRC)
 
 # synthesis of the copy, with the frozen design's script and settings

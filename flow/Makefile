@@ -20,7 +20,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FIXED_ROOT ?= $(FLOW_DIR)/fixed_root.sh
 FLOW_ENV = $(FIXED_ROOT) env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/nonexistent LANG=C.UTF-8 \
 	QT_QPA_PLATFORM=offscreen TOP=$(TOP) RESULTS_DIR=$(FLOW_BUILD) REPORTS_DIR=$(FLOW_BUILD)/reports \
-	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(GRADE_ENV)
 OPENROAD = openroad -no_init -exit -threads 4
 
 # layouts
@@ -40,11 +40,11 @@ $(error LAYOUT is base or eco)
 endif
 FINAL_ENV = $(FLOW_ENV) RESULTS_DIR=$(FINAL_BUILD) REPORTS_DIR=$(FINAL_BUILD)/reports
 
-# A stage runs again only when the hash of its inputs changes. The stamp is rewritten only then, so dates
-# alone never start a stage.
+# A stage runs again only when the hash of its inputs changes, a speed grade's stage settings among them. The
+# stamp is rewritten only then, so dates alone never start a stage.
 define hash_stamp
 	@mkdir -p $(dir $@) $(LOG_DIR)
-	@{ echo '$(1)'; cat $(2); } | sha256sum > $@.new
+	@{ echo '$(1)$(if $(GRADE_ENV), $(GRADE_ENV))'; cat $(2); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -69,7 +69,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 final: $(FINAL_BUILD)/6_final.gds final_timing
 
-$(FLOW_BUILD)/1_synth.hash: FORCE
+$(FLOW_BUILD)/1_synth.hash: $(SYNTH_SOURCES) FORCE
 	$(call hash_stamp,$(TOP) $(NUM_CLASSES) $(SYNTH_VT) $(CLOCK_PERIOD) $(ABC_SCRIPT) $(DONT_USE_CELLS) $(RTL_FILES),\
 		$(DESIGN_JSON) $(RTL_FILES) $(ABC_SCRIPT) $(FLOW_DIR)/synth.tcl)
 

@@ -66,13 +66,20 @@ set utilization 0.53
 set aspect 1.5
 
 # taps depend on the core, so the core is sized twice, the second time with the first pass's taps
+# A speed grade keeps the 850 MHz macro's outline (FLOORPLAN_DIE, width and height in um) instead.
 set tap_area 0.0
 foreach pass {estimate final} {
-    set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
-    set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
-    set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}]
-    set die_width [expr {$core_width + 2 * $margin_x}]
-    set die_height [expr {$core_height + 2 * $margin_y}]
+    if {[info exists ::env(FLOORPLAN_DIE)]} {
+        lassign $::env(FLOORPLAN_DIE) die_width die_height
+        set core_width [expr {$die_width - 2 * $margin_x}]
+        set core_height [expr {$die_height - 2 * $margin_y}]
+    } else {
+        set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
+        set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
+        set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}]
+        set die_width [expr {$core_width + 2 * $margin_x}]
+        set die_height [expr {$core_height + 2 * $margin_y}]
+    }
     initialize_floorplan -site asap7sc7p5t \
         -die_area [list 0 0 $die_width $die_height] \
         -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

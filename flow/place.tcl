@@ -244,9 +244,11 @@ set_dont_touch [get_cells spare_*]
 puts "spare cells: $spare_count"
 
 # repair
+# A speed grade repairs to a setup margin (PLACE_SETUP_MARGIN, ps), for the slack that the tree and routing take.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+set setup_margin [expr {[info exists ::env(PLACE_SETUP_MARGIN)] ? [list -setup_margin $::env(PLACE_SETUP_MARGIN)] : {}}]
+repair_timing -setup -repair_tns 100 {*}$setup_margin
 
 # legalization
 detailed_placement

@@ -33,7 +33,8 @@ report_slack "global route"
 # Setup is repaired to 15 ps over the constraint: the routed, extracted slack has come out 30 to 40 ps above
 # the global-route estimate, and the release is held to +40 ps at SS.
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 15
+set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] ? $::env(ROUTE_SETUP_MARGIN) : 15}]
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

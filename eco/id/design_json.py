@@ -3,8 +3,15 @@ import json
 import re
 import sys
 
+# usage: design_json.py DESIGN_JSON FOLDER [CLK_PERIOD_PS]
+# With a period, the copy is a speed grade's: clk at that period and aclk at twice it, so that the bench
+# (+period_ns from the first clock) and sign-off run at the grade's rate.
 source, folder = sys.argv[1], sys.argv[2].rstrip("/")
 design = json.load(open(source))
+if len(sys.argv) > 3:
+    period_ns = int(sys.argv[3]) / 1000
+    for clock, factor in zip(design["clocks"], (1, 2)):
+        clock["period_ns"] = clock["target_ns"] = round(factor * period_ns, 3)
 
 
 def moved(path):

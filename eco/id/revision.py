@@ -1,0 +1,31 @@
+#!/usr/bin/env python3
+"""Sets the ID register's layout revision in a patched copy of the sources.
+
+usage: revision.py FOLDER REVISION      (REVISION as 0xNN)
+
+The patches under eco/id carry release 1.3's revision, 0x13. A product with another layout (the 1 GHz speed
+grade, 0x14) takes the same patched copy and this one value, written here into the RTL, the bench, the model
+and the model's test, so that no second copy of any of them exists. Each place must be found exactly once, or
+the copy stops (the model's test holds the whole ID value twice, at 4 and at 16 classes).
+"""
+import re
+import sys
+
+folder, value = sys.argv[1].rstrip("/"), int(sys.argv[2], 16)
+if not 0 <= value <= 0xFF:
+    sys.exit(f"revision: {sys.argv[2]} is not one byte")
+
+PLACES = [
+    ("rtl/vd_regs.v", r"(localparam \[7:0\]\s+LAYOUT_REVISION = 8'h)[0-9a-fA-F]{2};", f"{value:02x};", 1),
+    ("tb/pewter_vd_tb.sv", r"(localparam logic \[7:0\] LAYOUT_REVISION = 8'h)[0-9a-fA-F]{2};", f"{value:02x};", 1),
+    ("model/pewter_vd_model.py", r"(?m)^(LAYOUT_REVISION = 0x)[0-9a-fA-F]{2}$", f"{value:02x}", 1),
+    ("model/test_model.py", r"(0x5644[0-9a-fA-F]{2})[0-9a-fA-F]{2}\b", f"{value:02x}", 2),
+]
+
+for path, pattern, text, expected in PLACES:
+    name = f"{folder}/{path}"
+    source = open(name).read()
+    found = len(re.findall(pattern, source))
+    if found != expected:
+        sys.exit(f"revision: {path} holds the layout revision {found} times, expected {expected}")
+    open(name, "w").write(re.sub(pattern, lambda match: match.group(1) + text, source))

@@ -1,0 +1,19 @@
+# 1 GHz speed grade
+# Release 1.3's function (the frozen sources with the ID patches) at layout revision 0x14, laid out again in
+# release 1.1's outline and pins.
+FLOW_BUILD := build/flow_1g
+ID_BUILD := build/id_1g
+ID_REVISION := 0x14
+CLOCK_PERIOD := 1000
+ID_CLOCK_PS := $(CLOCK_PERIOD)
+SIGNOFF_CONFIG_grade := signoff/pewter_vd_1g.toml
+
+# synthesis reads the patched copy
+SYNTH_SOURCES := $(ID_BUILD)/src/design.json
+RTL_FILES := $(addprefix $(ID_BUILD)/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# stage settings
+# the outline is release 1.1's, so the core no longer follows the cell area
+# setup is repaired to margins that cover what the tree and global route take from placement's estimate
+GRADE_ENV := CLK_PERIOD_PS=$(CLOCK_PERIOD) FLOORPLAN_DIE="164.43 109.62" PLACE_SETUP_MARGIN=50 CTS_SETUP_MARGIN=30 \
+	ROUTE_SETUP_MARGIN=20

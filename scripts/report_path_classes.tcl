@@ -1,0 +1,56 @@
+# worst setup slack at SS by path class, func constraints
+# DATABASE is a placed or routed database; with SPEF its extracted parasitics are read, else placement estimates
+set ::env(CORNERS) SS
+source flow/corners.tcl
+read_db $::env(DATABASE)
+set routed [info exists ::env(SPEF)]
+if {$routed} {
+    read_spef $::env(SPEF)
+}
+set block [ord::get_db_block]
+set ::clock_tree_built [expr {[llength [$block findInst clkbuf_0_clk]] && [$block findInst clkbuf_0_clk] ne "NULL"}]
+read_sdc constraints/func.sdc
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+if {!$routed} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# classes
+proc registers {pattern} {
+    get_cells -quiet $pattern
+}
+set traceback_macros [get_cells -quiet u_traceback*u_macro]
+set macro_inputs [get_pins -quiet -of_objects $traceback_macros -filter "direction == input"]
+set gate_enables [get_pins -quiet *u_icg/ENA]
+set classes [list \
+    "delay line to NP-filter estimates" [list -from [registers u_delay_line.*] -to [registers u_np_filter.estimate_group*]] \
+    "preliminary ACS to ACS" [list -from [registers u_prelim.acs*] -to [registers u_prelim.acs*]] \
+    "preliminary ACS to best-state decision" [list -from [registers u_prelim.acs*] -to [registers u_prelim.pd_decision*]] \
+    "final ACS" [list -from [registers u_acs.*] -to [registers u_acs.*]] \
+    "traceback SRAM inputs" [list -to $macro_inputs] \
+    "traceback SRAM outputs" [list -from $traceback_macros] \
+    "fe_valid copies to clock-gate enables" [list -from [registers u_input.valid_copy*] -to $gate_enables] \
+    "all paths" [list]]
+
+puts [format "%-40s %9s %9s  %s" class endpoints "worst ps" "worst path"]
+foreach {name arguments} $classes {
+    set paths [find_timing_paths {*}$arguments -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -sort_by_slack]
+    if {![llength $paths]} {
+        puts [format "%-40s %9s %9s  no path found" $name - -]
+        continue
+    }
+    set worst [lindex $paths 0]
+    set failing 0
+    foreach path $paths {
+        if {[get_property $path slack] < 0} {
+            incr failing
+        }
+    }
+    puts [format "%-40s %9d %9.1f  %s -> %s (%d failing)" $name [llength $paths] \
+        [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+        [get_full_name [get_property $worst endpoint]] $failing]
+}

@@ -1,0 +1,93 @@
+include = "signoff/pewter_vd.limits.toml"
+design = "build/id_1g/src/design.json"
+related_clocks = [["clk", "aclk"]]
+
+# the 1 GHz speed grade: the patched copy at layout revision 0x14 (make GRADE=1g id_src), laid out again
+[files]
+synth = "build/flow_1g/1_synth.v"
+odb = "build/flow_1g/6_final.odb"
+gds = "build/flow_1g/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; scan_en is 0 in functional mode"
+
+# scan ports idle in functional mode, timed like the other south pins
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# every port at the tester's pace in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word-aligned and address bits 1:0 are ignored, as the interface specifies"
+
+# targets of the grade, in release 1.1's outline
+[[goal]]
+figure = "period_ns"
+max = 1.000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "bench_throughput_gbps"
+min = 2.0
+
+[[goal]]
+figure = "power_mw"
+max = 50
+
+[[goal]]
+figure = "die_area_um2"
+max = 18025
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
