@@ -374,9 +374,9 @@ Known weaknesses
   whose paths differed in length. The flow's tools therefore run in a private mount
   namespace that shows the project at one fixed folder
   (``flow/fixed_root.sh``), and the same two folders then gave byte-equal
-  databases, equal to release 1.1's of run 10. Running them so needs the
-  privilege to create a mount namespace. The committed views are those of
-  run 19.
+  databases, equal to release 1.1's of run 10. Running them so needs root
+  or a machine that allows unprivileged user namespaces. The committed
+  views are those of run 19.
 - ``make check_base`` compares the rebuilt layout with figures taken from
   release 1.1's routed database: every cell with its master, place and
   orientation, fill included, as checksums over 64 buckets, and the shapes

@@ -8,7 +8,11 @@
 # namespace, in a tmpfs at FIXED_ROOT that holds the project's entries bind-mounted and the build folder's
 # real path mounted as build/. Every path the tool sees is then the same in every checkout.
 #
-# usage: flow/fixed_root.sh command [argument ...]    (from the project's top folder; needs root for unshare)
+# Root gets a plain mount namespace. Any other user gets one inside a user namespace that maps the user to root,
+# so the tool sees uid 0 either way and what it writes belongs to the user outside.
+#
+# usage: flow/fixed_root.sh command [argument ...]    (from the project's top folder; as root, or as a user where
+# unprivileged user namespaces are allowed)
 set -eu
 
 FIXED_ROOT=/run/pewter_vd
@@ -18,12 +22,26 @@ if [ "${FIXED_ROOT_INSIDE:-}" != 1 ]; then
         echo "fixed_root: no build folder in $(pwd)" >&2
         exit 1
     fi
-    mkdir -p "$FIXED_ROOT"
+    if unshare --mount true 2>/dev/null; then
+        mkdir -p "$FIXED_ROOT"
+        namespaces=--mount
+    elif unshare --user --map-root-user --mount true; then
+        namespaces="--user --map-root-user --mount"
+    else
+        echo "fixed_root: no mount namespace, run as root or allow unprivileged user namespaces" >&2
+        exit 1
+    fi
     exec env FIXED_ROOT_INSIDE=1 FIXED_ROOT_PROJECT="$(pwd -P)" FIXED_ROOT_BUILD="$(cd build && pwd -P)" \
-        unshare --mount --propagation private "$0" "$@"
+        unshare $namespaces --propagation private "$0" "$@"
 fi
 
 # inside the namespace
+# A user cannot create the folder in /run, so where it is missing a tmpfs covers /run for this namespace. The
+# tools keep nothing there.
+if [ ! -d "$FIXED_ROOT" ]; then
+    mount -t tmpfs -o size=1m,mode=755 run "${FIXED_ROOT%/*}"
+    mkdir "$FIXED_ROOT"
+fi
 mount -t tmpfs -o size=1m pewter_vd "$FIXED_ROOT"
 for entry in "$FIXED_ROOT_PROJECT"/* "$FIXED_ROOT_PROJECT"/.[!.]*; do
     name=${entry##*/}
