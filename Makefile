@@ -15,7 +15,9 @@ include eco/id.mk
 # the frozen design of release 1.1 and the metal-only release on it
 SIGNOFF_CONFIG_base := signoff/pewter_vd.toml
 SIGNOFF_CONFIG_eco := signoff/pewter_vd_id.toml
-SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(LAYOUT))
+SIGNOFF_CONFIG := $(or $(SIGNOFF_CONFIG_grade),$(SIGNOFF_CONFIG_$(LAYOUT)))
+# sign-off folders of a grade carry its name
+SIGNOFF_NAME := $(if $(GRADE),$(GRADE),$(LAYOUT))
 
 .PHONY: all ci cases model_test function early signoff report_place report_valid_copies figures
 
@@ -34,9 +36,17 @@ function:
 
 # constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early$(if $(GRADE),_$(GRADE))
 
 ci: model_test check_x_reset function id_model_test id_function place check_floorplan early
+	$(MAKE) GRADE=1g grade_ci
+
+# a grade's bench at its own rate and ID value, and its flow through placement
+.PHONY: grade_ci grade_function
+grade_ci: id_model_test grade_function place check_floorplan early
+
+grade_function: id_src
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_$(GRADE)
 
 # worst placed paths at SS with the func constraints
 report_place: $(FLOW_BUILD)/3_place.odb
@@ -94,19 +104,42 @@ OWN_CHECKS_base := check_x_reset check_base check_floorplan check_floorplan_fina
 	check_clock_tree check_scan check_views stall_run check_hold
 OWN_CHECKS_eco := check_x_reset_id check_floorplan_final check_utilization check_slvt check_clock_tree check_scan \
 	check_views stall_run_id check_hold
+OWN_CHECKS_1g := check_x_reset_id check_floorplan check_floorplan_final check_utilization check_slvt check_clock_tree \
+	check_scan check_views check_footprint stall_run_id check_hold
 
-.PHONY: signoff signoff_layout check_x_reset_id
-signoff:
+.PHONY: signoff signoff_base signoff_eco signoff_1g signoff_layout check_x_reset_id
+signoff: signoff_base signoff_eco signoff_1g
+
+signoff_base:
 	$(MAKE) LAYOUT=base signoff_layout
+
+signoff_eco:
 	$(MAKE) LAYOUT=eco signoff_layout
 
+signoff_1g:
+	$(MAKE) GRADE=1g signoff_layout
+
 signoff_layout: synth floorplan place final views report_valid_copies report_hold \
-		$(if $(filter eco,$(LAYOUT)),id_synth drc report_eco)
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/$(LAYOUT)
-	$(MAKE) LAYOUT=$(LAYOUT) -k $(OWN_CHECKS_$(LAYOUT))
+		$(if $(filter eco,$(LAYOUT)),id_synth drc report_eco) $(if $(GRADE),drc report_classes)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/$(SIGNOFF_NAME)
+	$(MAKE) LAYOUT=$(LAYOUT) GRADE=$(GRADE) -k $(or $(OWN_CHECKS_$(GRADE)),$(OWN_CHECKS_$(LAYOUT)))
 
 check_x_reset_id: id_src
-	NUM_CLASSES=$(NUM_CLASSES) CHECK_DIR=build/checks/id scripts/check_x_reset.sh $(ID_SRC)/rtl/vd_regs.v
+	NUM_CLASSES=$(NUM_CLASSES) CHECK_DIR=$(CHECKS_DIR)/id scripts/check_x_reset.sh $(ID_SRC)/rtl/vd_regs.v
+
+# worst setup slack by path class at SS, placed and routed
+.PHONY: report_classes
+report_classes: $(FINAL_BUILD)/reports/6_path_classes.txt
+
+$(FINAL_BUILD)/reports/6_path_classes.txt: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/reports/6_final_timing_SS.txt \
+		scripts/report_path_classes.tcl constraints/func.sdc
+	{ echo "placed, placement estimates"; \
+	  $(FLOW_ENV) DATABASE=$(FLOW_BUILD)/3_place.odb $(OPENROAD) scripts/report_path_classes.tcl && \
+	  echo "routed, extracted" && \
+	  $(FINAL_ENV) DATABASE=$< SPEF=$(FINAL_BUILD)/6_final_SS.spef $(OPENROAD) scripts/report_path_classes.tcl; } \
+	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $@.log > $@
+	cat $@
 
 # layout picture of the routed design
 figures: $(FINAL_BUILD)/6_final.odb

@@ -7,6 +7,8 @@ ID_REVISION := 0x14
 CLOCK_PERIOD := 1000
 ID_CLOCK_PS := $(CLOCK_PERIOD)
 SIGNOFF_CONFIG_grade := signoff/pewter_vd_1g.toml
+CHECKS_DIR := build/checks_1g
+export CHECK_DIR := $(CHECKS_DIR)
 
 # synthesis reads the patched copy
 SYNTH_SOURCES := $(ID_BUILD)/src/design.json

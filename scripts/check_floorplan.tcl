@@ -30,7 +30,17 @@ foreach inst [$floorplan_block getInsts] {
 }
 set floorplan_core [$floorplan_block getCoreArea]
 set utilization [expr {100 * $area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
-if {abs($utilization - 53.0) > 0.5} {
+# a speed grade keeps the 850 MHz macro's outline (FLOORPLAN_DIE), and its utilization follows
+if {[info exists ::env(FLOORPLAN_DIE)]} {
+    lassign $::env(FLOORPLAN_DIE) die_width die_height
+    if {[$die dx] != round($die_width * $dbu) || [$die dy] != round($die_height * $dbu)} {
+        miss [format "die %.3f x %.3f um, outline %.3f x %.3f um" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] \
+            $die_width $die_height]
+    } else {
+        pass [format "die %.3f x %.3f um as the outline, utilization at floorplan %.2f %%" $die_width $die_height \
+            $utilization]
+    }
+} elseif {abs($utilization - 53.0) > 0.5} {
     miss [format "utilization at floorplan %.2f %%, target 53 %%" $utilization]
 } else {
     pass [format "utilization at floorplan %.2f %%" $utilization]
