@@ -113,11 +113,27 @@ $(FLOW_BUILD)/5_route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.hash
 	$(call run_stage,5_route,$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/route.tcl)
 
-$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call hash_stamp,final,$(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/final.tcl)
+# timing ECO
+# A speed grade repairs its last setup and hold misses on the routed database, with the routed parasitics
+# extracted at SS and FF, and routes again only the nets the repair touched. TIMING_ECO holds its settings.
+TIMING_ECO ?=
+ROUTED_STAGE := $(if $(TIMING_ECO),5_eco,5_route)
+
+$(FLOW_BUILD)/5_route_%.spef: $(FLOW_BUILD)/5_route.odb $(FLOW_DIR)/final_timing.tcl $(FLOW_DIR)/clocks.tcl
+	$(call run_stage,5_route_timing_$*,$(FLOW_ENV) CORNERS=$* TIMING_STAGE=5_route $(OPENROAD) $(FLOW_DIR)/final_timing.tcl)
+
+$(FLOW_BUILD)/5_eco.hash: $(FLOW_BUILD)/5_route_SS.spef $(FLOW_BUILD)/5_route_FF.spef FORCE
+	$(call hash_stamp,$(TIMING_ECO),$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route_SS.spef $(FLOW_BUILD)/5_route_FF.spef \
+		$(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing_eco.tcl constraints/flow.sdc constraints/func.sdc)
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash
+	$(call run_stage,5_eco,$(FLOW_ENV) $(TIMING_ECO) $(OPENROAD) $(FLOW_DIR)/timing_eco.tcl)
+
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/$(ROUTED_STAGE).odb FORCE
+	$(call hash_stamp,final,$(FLOW_BUILD)/$(ROUTED_STAGE).odb $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/final.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
-	$(call run_stage,6_final,$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/final.tcl)
+	$(call run_stage,6_final,$(FLOW_ENV) $(if $(TIMING_ECO),ROUTED_STAGE=$(ROUTED_STAGE)) $(OPENROAD) $(FLOW_DIR)/final.tcl)
 
 # metal-only patch
 # The netlist edit on the spares, the patch nets routed alone in a scratch session with every other net held,

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] corners.tcl]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-read_db $results/5_route.odb
+# a speed grade's timing ECO (ROUTED_STAGE=5_eco) stands between routing and this stage
+set routed [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}]
+read_db $results/$routed.odb
 set block [ord::get_db_block]
 
 # filler

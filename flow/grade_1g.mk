@@ -19,3 +19,6 @@ RTL_FILES := $(addprefix $(ID_BUILD)/src/,$(shell python3 -c 'import json; print
 # setup is repaired to margins that cover what the tree and global route take from placement's estimate
 GRADE_ENV := CLK_PERIOD_PS=$(CLOCK_PERIOD) FLOORPLAN_DIE="164.43 109.62" PLACE_SETUP_MARGIN=50 CTS_SETUP_MARGIN=30 \
 	ROUTE_SETUP_MARGIN=20
+
+# the timing ECO's margins over sign-off's setup goal and the flow's hold constraints
+TIMING_ECO := TIMING_ECO_SETUP_MARGIN=45 TIMING_ECO_HOLD_MARGIN=10

@@ -1,0 +1,137 @@
+source [file join [file dirname [info script]] corners.tcl]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+read_db $results/5_route.odb
+apply_dont_use
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# parasitics
+# Nets the repair leaves alone keep their extracted parasitics; nets it changes are estimated from placement.
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $results/5_route_$corner.spef
+}
+
+proc report_slack {label} {
+    foreach {corner side} {SS max FF min} {
+        puts [format "%s, %s %s: worst slack %.1f ps, total negative slack %.1f ps" $label $corner \
+            [expr {$side eq "max" ? "setup" : "hold"}] [sta::time_sta_ui [sta::worst_slack_scene $corner $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $side]]]
+    }
+}
+report_slack "routed"
+
+# cells and connections before the repair
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] [net_pins $net]
+}
+
+# repair
+# Setup is repaired by Vt, size and pin swaps alone: buffering here builds trees from the incremental global
+# route, which holds no routes yet and stops the repair (RSZ-0074).
+set setup_margin $::env(TIMING_ECO_SETUP_MARGIN)
+set hold_margin $::env(TIMING_ECO_HOLD_MARGIN)
+set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin {*}$setup_moves
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin {*}$setup_moves
+
+# legalization
+# cells the repair left as they were stay where they are
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# changes
+set added 0
+set resized 0
+set moved 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+        set changed 1
+    } else {
+        lassign [dict get $before $name] master location
+        set changed 0
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+            set changed 1
+        }
+        if {$location ne [$inst getLocation]} {
+            incr moved
+            set changed 1
+        }
+    }
+    if {$changed} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+
+# the touched nets lose their wiring and are routed again
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+set_thread_count 8
+detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+set_thread_count 4
+check_antennas
+global_connect
+write_db $results/5_eco.odb
+
+set report [open $reports/5_eco.txt w]
+puts $report [format "cells added %d, removed %d, resized %d, moved %d; nets routed again %d" $added $removed \
+    $resized $moved [dict size $touched]]
+puts $report "setup margin $setup_margin ps, hold margin $hold_margin ps"
+close $report
+puts [exec cat $reports/5_eco.txt]
