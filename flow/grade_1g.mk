@@ -9,6 +9,8 @@ ID_CLOCK_PS := $(CLOCK_PERIOD)
 SIGNOFF_CONFIG_grade := signoff/pewter_vd_1g.toml
 CHECKS_DIR := build/checks_1g
 export CHECK_DIR := $(CHECKS_DIR)
+# checks outside the flow read func.sdc at the grade's period
+export CLK_PERIOD_PS := $(CLOCK_PERIOD)
 
 # synthesis reads the patched copy
 SYNTH_SOURCES := $(ID_BUILD)/src/design.json

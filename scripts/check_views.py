@@ -153,8 +153,19 @@ def at_load(table, load):
 
 # port delays, clocks and loads of an sdc, for the forms the project writes
 def sdc_constraints(path, ports):
-    variables, references = {}, {}
+    variables, references, numbers = {}, {}, {}
     found = {"delays": {}, "clocks": {}, "uncertainty": {}, "cases": set(), "load": None, "lines": []}
+    # branches on an environment variable, as the clock periods take them
+    branches = []
+
+    def number(text):
+        if text.startswith("$::env("):
+            return float(os.environ[text[7:-1]])
+        if text.startswith("$"):
+            return numbers[text[1:]]
+        if product := re.fullmatch(r"\[expr \{(\S+) \* (\S+)\}\]", text):
+            return number(product[1]) * number(product[2])
+        return float(text)
 
     def port_list(target):
         target = target.strip()
@@ -176,12 +187,25 @@ def sdc_constraints(path, ports):
         if not line or line.startswith("#"):
             continue
         found["lines"].append(line)
-        if match := re.fullmatch(r"set (\w+) (\[get_ports .*\])", line):
+        if match := re.fullmatch(r"if \{\[info exists ::env\((\w+)\)\]\} \{", line):
+            branches.append(match[1] in os.environ)
+            continue
+        if line == "} else {":
+            branches[-1] = not branches[-1]
+            continue
+        if line == "}" and branches:
+            branches.pop()
+            continue
+        if not all(branches):
+            continue
+        if match := re.fullmatch(r"set (\w+) (\$::env\(\w+\)|\d+(?:\.\d+)?|\[expr \{\S+ \* \S+\}\])", line):
+            numbers[match[1]] = number(match[2])
+        elif match := re.fullmatch(r"set (\w+) (\[get_ports .*\])", line):
             variables[match[1]] = port_list(match[2])
         elif match := re.fullmatch(r"set (\w+) \[at_mean_arrival (\w+)\]", line):
             references[match[1]] = match[2]
         elif match := re.fullmatch(r"create_clock -name (\w+) -period (\S+).*\[get_ports (\w+)\]", line):
-            found["clocks"][match[1]] = (float(match[2]), match[3])
+            found["clocks"][match[1]] = (number(match[2]), match[3])
         elif match := re.fullmatch(r"set_clock_uncertainty -(setup|hold) (\S+) \[all_clocks\]", line):
             found["uncertainty"][match[1]] = float(match[2])
         elif match := re.fullmatch(r"set_case_analysis \S+ (.+)", line):

@@ -35,12 +35,26 @@ set classes [list \
     "fe_valid copies to clock-gate enables" [list -from [registers u_input.valid_copy*] -to $gate_enables] \
     "all paths" [list]]
 
-puts [format "%-40s %9s %9s  %s" class endpoints "worst ps" "worst path"]
+# cells on a path and how many of them are SLVT
+proc path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set cells [get_full_name [get_cells -of_objects $pin]] [get_property [get_cells -of_objects $pin] ref_name]
+    }
+    set slvt [llength [lsearch -all [dict values $cells] *_SL]]
+    return [list [dict size $cells] $slvt]
+}
+
+puts [format "%-40s %9s %9s %9s  %s" class endpoints "worst ps" "SLVT" "worst path"]
 foreach {name arguments} $classes {
     set paths [find_timing_paths {*}$arguments -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
         -sort_by_slack]
     if {![llength $paths]} {
-        puts [format "%-40s %9s %9s  no path found" $name - -]
+        puts [format "%-40s %9s %9s %9s  no path found" $name - - -]
         continue
     }
     set worst [lindex $paths 0]
@@ -50,7 +64,8 @@ foreach {name arguments} $classes {
             incr failing
         }
     }
-    puts [format "%-40s %9d %9.1f  %s -> %s (%d failing)" $name [llength $paths] \
-        [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+    lassign [path_cells $worst] cell_count slvt_count
+    puts [format "%-40s %9d %9.1f %4d of %2d  %s -> %s (%d failing)" $name [llength $paths] \
+        [get_property $worst slack] $slvt_count $cell_count [get_full_name [get_property $worst startpoint]] \
         [get_full_name [get_property $worst endpoint]] $failing]
 }

@@ -55,6 +55,19 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are word-aligned and address bits 1:0 are ignored, as the interface specifies"
 
+# hand-off views of the grade
+[[rebuilt]]
+committed = "views/1g/pewter_vd.lef"
+built = "build/flow_1g/views/pewter_vd.lef"
+
+[[rebuilt]]
+committed = "views/1g/pewter_vd_SS.lib"
+built = "build/flow_1g/views/pewter_vd_SS.lib"
+
+[[rebuilt]]
+committed = "views/1g/pewter_vd_FF.lib"
+built = "build/flow_1g/views/pewter_vd_FF.lib"
+
 # targets of the grade, in release 1.1's outline
 [[goal]]
 figure = "period_ns"
