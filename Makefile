@@ -120,12 +120,23 @@ signoff_1g:
 	$(MAKE) GRADE=1g signoff_layout
 
 signoff_layout: synth floorplan place final views report_valid_copies report_hold \
-		$(if $(filter eco,$(LAYOUT)),id_synth drc report_eco) $(if $(GRADE),drc report_classes)
+		$(if $(filter eco,$(LAYOUT)),id_synth drc report_eco) $(if $(GRADE),drc report_classes report_vt)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/$(SIGNOFF_NAME)
 	$(MAKE) LAYOUT=$(LAYOUT) GRADE=$(GRADE) -k $(or $(OWN_CHECKS_$(GRADE)),$(OWN_CHECKS_$(LAYOUT)))
 
 check_x_reset_id: id_src
 	NUM_CLASSES=$(NUM_CLASSES) CHECK_DIR=$(CHECKS_DIR)/id scripts/check_x_reset.sh $(ID_SRC)/rtl/vd_regs.v
+
+# SLVT cells and the leakage they add at SS
+.PHONY: report_vt
+report_vt: $(FINAL_BUILD)/reports/6_vt_plan.txt
+
+$(FINAL_BUILD)/reports/6_vt_plan.txt: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/reports/6_final_timing_SS.txt \
+		scripts/report_vt_plan.tcl constraints/func.sdc
+	$(FINAL_ENV) DATABASE=$< SPEF=$(FINAL_BUILD)/6_final_SS.spef $(OPENROAD) scripts/report_vt_plan.tcl > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $@.log > $@
+	cat $@
 
 # worst setup slack by path class at SS, placed and routed
 .PHONY: report_classes

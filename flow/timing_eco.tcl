@@ -31,6 +31,16 @@ proc report_slack {label} {
 report_slack "routed"
 
 # cells and connections before the repair
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
@@ -72,7 +82,6 @@ foreach inst $held {
 check_placement -verbose
 
 # changes
-set changed_boxes {}
 set added 0
 set resized 0
 set moved 0
@@ -95,50 +104,13 @@ foreach inst [$block getInsts] {
         }
     }
     if {$changed} {
-        lappend changed_boxes [$inst getBBox]
+        foreach net_name [signal_nets $inst] {
+            dict set touched $net_name 1
+        }
     }
 }
 set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
 
-# Routing again only the changed cells' nets left pins beside them without access (DRT-1231), so every net
-# on a cell within a site or two and a row of a changed cell is routed again too.
-proc signal_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets [$net getName]
-        }
-    }
-    return $nets
-}
-set dbu [$block getDbUnitsPerMicron]
-set reach_x [expr {round(0.108 * $dbu)}]
-set reach_y [expr {round(0.27 * $dbu)}]
-set rows {}
-foreach box $changed_boxes {
-    for {set y [expr {[$box yMin] - $reach_y}]} {$y <= [$box yMax] + $reach_y} {incr y $reach_y} {
-        dict lappend rows [expr {$y / $reach_y}] [list [expr {[$box xMin] - $reach_x}] [expr {[$box xMax] + $reach_x}]]
-    }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set row [expr {([$box yMin] + [$box yMax]) / 2 / $reach_y}]
-    if {![dict exists $rows $row]} {
-        continue
-    }
-    foreach span [dict get $rows $row] {
-        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-            foreach name [signal_nets $inst] {
-                dict set touched $name 1
-            }
-            break
-        }
-    }
-}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} {
@@ -157,6 +129,9 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy $wire
     }
 }
+# Access points are found again for every cell: the router otherwise keeps those of the routed database, and
+# a pin beside a moved or new cell was left with none (DRT-1231, ten minutes into the route).
+pin_access
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
 # detailed route
@@ -164,7 +139,7 @@ global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.
 set_thread_count 8
 for {set attempt 1} {1} {incr attempt} {
     set route_log $reports/5_eco_route_$attempt.log
-    if {![catch {tee -file $route_log {detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1}}]} {
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1]}]} {
         break
     }
     if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} [exec cat $route_log] -> pin]} {
@@ -178,9 +153,9 @@ for {set attempt 1} {1} {incr attempt} {
     if {$inst eq "NULL"} {
         error "timing_eco: no cell found for $pin"
     }
-    foreach name [signal_nets $inst] {
-        dict set touched $name 1
-        set wire [[$block findNet $name] getWire]
+    foreach net_name [signal_nets $inst] {
+        dict set touched $net_name 1
+        set wire [[$block findNet $net_name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
