@@ -23,4 +23,5 @@ GRADE_ENV := CLK_PERIOD_PS=$(CLOCK_PERIOD) FLOORPLAN_DIE="164.43 109.62" PLACE_S
 	ROUTE_SETUP_MARGIN=20
 
 # the timing ECO's margins over sign-off's setup goal and the flow's hold constraints
-TIMING_ECO := TIMING_ECO_SETUP_MARGIN=45 TIMING_ECO_HOLD_MARGIN=10
+# and the earliest a clock gate's registers may arrive before their clock's mean
+TIMING_ECO := TIMING_ECO_SETUP_MARGIN=45 TIMING_ECO_HOLD_MARGIN=20 TIMING_ECO_EARLY_PS=20

@@ -53,6 +53,62 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_pins $net]
 }
 
+# gated branches that arrive early
+# Every register counts for the port-register skew in shift mode. A clock gate whose registers all arrive more
+# than TIMING_ECO_EARLY_PS before their clock's mean at SS gets a buffer after it, about 20 ps.
+set early_limit $::env(TIMING_ECO_EARLY_PS)
+set branches {}
+foreach clock {clk aclk} {
+    set mean [dict get [lindex [::clock_arrival::measure $clock] 2] SS]
+    dict for {pin arrivals} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} {
+            continue
+        }
+        set gate [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        while {![string match ICG* [[$gate getMaster] getName]]} {
+            set input [$gate findITerm A]
+            if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+                break
+            }
+            set gate [[[$input getNet] getFirstOutput] getInst]
+        }
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+            dict lappend branches [$gate getName] [expr {([dict get $arrivals SS] - $mean) * 1e12}]
+        }
+    }
+}
+set delayed {}
+dict for {name offsets} $branches {
+    if {[tcl::mathfunc::max {*}$offsets] < -$early_limit} {
+        lappend delayed [list $name [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+}
+set index 0
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $delayed {
+    set gate [$block findInst [lindex $entry 0]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects \
+        [get_pins -of_objects [get_cells [lindex $entry 0]] -filter "direction == output"]]] \
+        -buffer_name clkbuf_balance_$index -net_name clknet_balance_$index \
+        -location [lmap um [$gate getLocation] {expr {$um / double($dbu)}}]
+    # insert_buffer appends a number to both names, so the new net is found from the gate
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+        }
+    }
+    incr index
+}
+set report [open $reports/5_eco_clock.txt w]
+puts $report [format "%-60s %9s %9s %9s" "clock gate" registers "early ps" "late ps"]
+foreach entry $delayed {
+    puts $report [format "%-60s %9d %9.1f %9.1f" {*}$entry]
+}
+close $report
+puts [exec cat $reports/5_eco_clock.txt]
+report_slack "gated branches delayed"
+
 # repair
 # Setup is repaired by Vt, size and pin swaps alone: buffering here builds trees from the incremental global
 # route, which holds no routes yet and stops the repair (RSZ-0074).
