@@ -53,6 +53,9 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_pins $net]
 }
 
+# the global route follows every change from here, the new clock nets among them
+global_route -start_incremental
+
 # gated branches that arrive early
 # Every register counts for the port-register skew in shift mode. A clock gate whose registers all arrive more
 # than TIMING_ECO_EARLY_PS before their clock's mean at SS gets a buffer after it, about 20 ps.
@@ -115,7 +118,6 @@ report_slack "gated branches delayed"
 set setup_margin $::env(TIMING_ECO_SETUP_MARGIN)
 set hold_margin $::env(TIMING_ECO_HOLD_MARGIN)
 set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
-global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin {*}$setup_moves
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin {*}$setup_moves
