@@ -217,11 +217,12 @@ $(FINAL_BUILD)/drc/summary.txt: $(FINAL_BUILD)/6_final.gds scripts/drc_whole_die
 	$(call run_stage,6_drc,$(PYTHON_EXE) scripts/drc_whole_die.py $< --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
 		--out $(FINAL_BUILD)/drc --jobs $(DRC_JOBS))
 
+# FLOW_BUILD names the layout's own placement and floorplan (a grade's are not the base's)
 check_floorplan: $(FLOW_BUILD)/3_place.odb
-	$(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+	$(FLOW_ENV) FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) scripts/check_floorplan.tcl
 
 check_floorplan_final: $(FINAL_BUILD)/6_final.odb
-	$(FINAL_ENV) CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+	$(FINAL_ENV) FLOW_BUILD=$(FLOW_BUILD) CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 clean_flow:
 	rm -rf $(FLOW_BUILD) $(ECO_BUILD)

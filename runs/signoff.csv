@@ -14,6 +14,21 @@ pewter_vd,setup_slack_ns,0.054655
 pewter_vd,synth_cells,53447
 pewter_vd,timed_endpoints,19818
 pewter_vd,wire_length_um,277359
+pewter_vd_1g,bench_early_latency_cycles,8
+pewter_vd_1g,bench_throughput_gbps,2
+pewter_vd_1g,cell_area_um2,7014.38
+pewter_vd_1g,core_area_um2,16632.1
+pewter_vd_1g,die_area_um2,18024.8
+pewter_vd_1g,early_latency_spread_cycles,0
+pewter_vd_1g,excepted_endpoints,0
+pewter_vd_1g,exceptions,1
+pewter_vd_1g,hold_slack_ns,0.011704
+pewter_vd_1g,period_ns,1
+pewter_vd_1g,power_mw,45.3376
+pewter_vd_1g,setup_slack_ns,0.037607
+pewter_vd_1g,synth_cells,53429
+pewter_vd_1g,timed_endpoints,19818
+pewter_vd_1g,wire_length_um,276069
 pewter_vd_id,bench_early_latency_cycles,8
 pewter_vd_id,bench_throughput_gbps,1.7007
 pewter_vd_id,cell_area_um2,6858.04
