@@ -259,8 +259,9 @@ offset     register      access      reset or value
 =========  ============  ==========  ================================================
 
 Every other offset answers SLVERR, and so does a write to ``ID``. The low
-byte of ``ID`` is the layout revision, ``0x13`` in release 1.3, and software
-can tell the detector's build from it.
+byte of ``ID`` is the layout revision, ``0x13`` in release 1.3 and ``0x14``
+in the 1 GHz grade (``0x5644_0414``), and software can tell the detector's
+build from it.
 
 Scan
 ----
@@ -338,6 +339,57 @@ the hand-off SDC, because the SoC's tree drives them.
 ASAP7 has one extraction rule set, so the SS and FF SPEF carry the same
 parasitics. The GDS holds the six ``fakeram7_256x32`` instances as empty
 cells, because the platform has no layout for them.
+
+1 GHz speed grade
+-----------------
+
+The grade ``pewter_vd_1g`` is the same macro, ``pewter_vd``, with release
+1.3's function, laid out again to close at 1 GHz. Its outline, pins, pin
+order and pin shapes, and its supply straps on M9, equal the 850 MHz
+macro's, so it drops into the same place in the SoC floorplan: the grade's
+abstract (``views/1g/pewter_vd.lef``) differs from
+``views/base/pewter_vd.lef`` only inside the outline (``make GRADE=1g
+check_footprint``, run 27). Everything in the sections above holds for the
+grade but the figures and the differences below.
+
+=====================  ==================================================  ======
+item                   1 GHz grade                                         run
+=====================  ==================================================  ======
+``clk``                1,000 ps, 35 ps setup and 8 ps hold uncertainty     --
+``aclk``               2,000 ps, same source at 2:1, edge-aligned          --
+``ID``                 ``0x5644_0414`` (layout revision ``0x14``)          --
+power at SS            45.34 mW on the workload run                        27
+IR drop, worst rail    1.47% (9.2 mV)                                      27
+hold at FF             +33.3 ps on SRAM input pins, +11.7 ps               27
+                       elsewhere
+views                  ``views/1g/`` (``make GRADE=1g views``)             27
+=====================  ==================================================  ======
+
+The port budgets are the 850 MHz product's in picoseconds, so the SoC's
+side of each port keeps the same time at 1 GHz and the block's side has
+less: ``fe_*`` and ``rst_n`` 470 ps in, ``pd_*`` and ``le_*`` 529 ps out,
+``fd_*`` 470 ps out, and the AXI4-Lite ports and ``aresetn`` 1,176 ps of
+the 2,000 ps ``aclk`` period in both directions. The scan ports keep 470 ps
+in ``func``, and shift runs at 100 MHz as before.
+
+=====  ======  ===================  ====================  ===================  ===
+clock  corner  mean insertion (ps)  flip-flops (ps)       latest derated (ps)  run
+=====  ======  ===================  ====================  ===================  ===
+clk    SS      226.0                204.5 to 247.9        267.1                27
+clk    TT      167.6                151.1 to 184.7        199.1                27
+clk    FF      134.7                121.1 to 152.7        164.1                27
+aclk   SS      246.0                234.9 to 256.4        274.9                27
+aclk   TT      181.4                172.8 to 191.3        204.8                27
+aclk   FF      143.9                136.8 to 153.9        164.6                27
+=====  ======  ===================  ====================  ===================  ===
+
+Means and ranges are taken midway between the early and late arrival over
+each clock's flip-flops, the latest with derates at any register or macro
+clock pin (``make GRADE=1g check_clock_tree``). The grade's tree is its own,
+so the SoC clocks its registers on the port paths at the grade's means, not
+the 850 MHz macro's; the hand-off SDC of ``build/flow_1g/views`` gives the
+port delays with the grade's insertion folded in. Port-register skew is
+21.9 ps (sign-off's clocks check).
 
 Estimates
 ---------

@@ -101,7 +101,8 @@ while that one's response is still out, so reads eight cycles apart run at
 the slave's full rate. Line 6 of each ``meta.hex`` in the copy gives P, the
 model's ``NUM_CLASSES``. Besides comparing each response with its expected
 line, the testbench checks every ``ID`` read for ``0x5644``, P and ``0x13``
-with OKAY, and every write to ``0xFC`` for SLVERR. It prints
+(``0x14`` in the 1 GHz grade's copy, where ``eco/id/revision.py`` writes the
+grade's revision into the RTL, the bench, the model and its test) with OKAY, and every write to ``0xFC`` for SLVERR. It prints
 ``MEASURED id_reads_checked`` and ``MEASURED id_writes_checked`` and fails
 when a count falls short of the case.
 

@@ -252,3 +252,102 @@ something follows the table.
      - 0 router, 0 deck
      - 6,858.0 (final)
      - :doc:`014-release-1-3`
+   * - 22 tree stage as an ordinary user
+     - 8dd512c with the new script
+     - 4
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - not run
+     - --
+     - :doc:`015-release-1-4`
+   * - 23 the gap at 1 GHz; the grade's layout
+     - 7238ae2
+     - 4
+     - routing
+     - +29.5 (extracted)
+     - 0
+     - -2.5 at FF
+     - 0
+     - 0 router
+     - --
+     - :doc:`015-release-1-4`
+   * - 24 timing ECO
+     - f09f99a
+     - 4
+     - timing ECO
+     - +40.7 (sign-off)
+     - 0
+     - +10.8
+     - 0
+     - open net (run 26)
+     - 7,014.4 (final)
+     - :doc:`015-release-1-4`
+   * - 25 850 MHz products rebuilt
+     - 2b99b62
+     - 4
+     - base and ECO GDS, SIGNOFF PASS on both
+     - +54.6 (extracted, ECO)
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0 router, 0 deck
+     - 6,858.0 (final)
+     - :doc:`015-release-1-4`
+   * - 26 grade sign-off of run 24
+     - f09f99a
+     - 4
+     - SIGNOFF FAIL (one open net)
+     - +40.7
+     - 0
+     - +10.8
+     - 0
+     - 1 open net
+     - 7,014.4 (final)
+     - :doc:`015-release-1-4`
+   * - 27 grade rebuilt and signed off
+     - 73e85bd, 94a1c4f
+     - 4
+     - grade GDS, SIGNOFF PASS
+     - +37.6 (sign-off)
+     - 0
+     - +11.7 at FF
+     - 0
+     - 0 router, 0 deck
+     - 7,014.4 (final)
+     - :doc:`015-release-1-4`
+   * - 28 base rebuilt on the new machine
+     - 73e85bd
+     - 4
+     - base GDS, check_base PASS
+     - --
+     - --
+     - --
+     - 0
+     - 0 router
+     - --
+     - :doc:`015-release-1-4`
+   * - 29 grade release run
+     - 94a1c4f
+     - 4
+     - signoff --release
+     - +37.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 7,014.4 (final)
+     - :doc:`015-release-1-4`
+   * - 30 CI on a clean clone
+     - see record
+     - 4
+     - placement (base and grade)
+     - --
+     - --
+     - not run
+     - 0
+     - not run
+     - --
+     - :doc:`015-release-1-4`
