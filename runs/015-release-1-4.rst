@@ -184,7 +184,7 @@ SIGNOFF FAIL on routing, LVS and parasitics: one open net,
 opened its incremental global route after making that net, so the net had
 no guide and the detailed router left it. ``flow/timing_eco.tcl`` now
 opens the incremental global route before it adds the balance buffers
-(73e85bd). The session ended before a new layout was finished.
+(73e85bd). That layout was rebuilt only in run 27.
 
 Run 27: the grade rebuilt and signed off
 ----------------------------------------
@@ -263,3 +263,9 @@ Run 29: the grade's release run
 ``signoff run signoff/pewter_vd_1g.toml -j 8 --release`` on run 27's
 build, at 94a1c4f: **SIGNOFF PASS**, 30 checks passed (the record compared
 equal to run 27's), nothing pending, 484 s.
+
+Run 30: CI
+----------
+
+``.ci/run`` in a fresh clone of 1b23f17 with an empty ``HOME``: exit 0 in
+876 s, the grade's floorplan check on ``build/flow_1g``'s placement.

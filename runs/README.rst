@@ -340,8 +340,8 @@ something follows the table.
      - 0
      - 7,014.4 (final)
      - :doc:`015-release-1-4`
-   * - 30 CI on a clean clone
-     - see record
+   * - 30 CI on a clean clone, empty HOME: exit 0 in 876 s
+     - 1b23f17
      - 4
      - placement (base and grade)
      - --
