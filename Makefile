@@ -1,10 +1,16 @@
 NUM_CLASSES ?= 4
 SIGNOFF_CORES ?= 4
 
-# GRADE=1g selects the 1 GHz speed grade; empty, the 850 MHz products
+# GRADE=1g selects the 1 GHz speed grade and DERIVATIVE=c8 the eight-class derivative; both empty, the 850 MHz
+# products. PRODUCT names whichever is set.
 GRADE ?=
+DERIVATIVE ?=
+PRODUCT := $(or $(GRADE),$(DERIVATIVE))
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
+endif
+ifneq ($(DERIVATIVE),)
+include flow/derivative_$(DERIVATIVE).mk
 endif
 
 include flow/Makefile
@@ -15,9 +21,9 @@ include eco/id.mk
 # the frozen design of release 1.1 and the metal-only release on it
 SIGNOFF_CONFIG_base := signoff/pewter_vd.toml
 SIGNOFF_CONFIG_eco := signoff/pewter_vd_id.toml
-SIGNOFF_CONFIG := $(or $(SIGNOFF_CONFIG_grade),$(SIGNOFF_CONFIG_$(LAYOUT)))
-# sign-off folders of a grade carry its name
-SIGNOFF_NAME := $(if $(GRADE),$(GRADE),$(LAYOUT))
+SIGNOFF_CONFIG := $(or $(SIGNOFF_CONFIG_product),$(SIGNOFF_CONFIG_$(LAYOUT)))
+# sign-off folders of a grade or derivative carry its name
+SIGNOFF_NAME := $(or $(PRODUCT),$(LAYOUT))
 
 .PHONY: all ci cases model_test function early signoff report_place report_valid_copies figures
 
@@ -36,17 +42,18 @@ function:
 
 # constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early$(if $(GRADE),_$(GRADE))
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early$(if $(PRODUCT),_$(PRODUCT))
 
 ci: model_test check_x_reset function id_model_test id_function place check_floorplan early
-	$(MAKE) GRADE=1g grade_ci
+	$(MAKE) GRADE=1g product_ci
+	$(MAKE) DERIVATIVE=c8 product_ci
 
-# a grade's bench at its own rate and ID value, and its flow through placement
-.PHONY: grade_ci grade_function
-grade_ci: id_model_test grade_function place check_floorplan early
+# a grade's or derivative's bench at its own rate, class count and ID value, and its flow through placement
+.PHONY: product_ci product_function
+product_ci: id_model_test product_function place check_floorplan early
 
-grade_function: id_src
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_$(GRADE)
+product_function: id_src
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_$(PRODUCT)
 
 # worst placed paths at SS with the func constraints
 report_place: $(FLOW_BUILD)/3_place.odb
@@ -106,9 +113,11 @@ OWN_CHECKS_eco := check_x_reset_id check_floorplan_final check_utilization check
 	check_views stall_run_id check_hold
 OWN_CHECKS_1g := check_x_reset_id check_floorplan check_floorplan_final check_utilization check_slvt check_clock_tree \
 	check_scan check_views check_footprint stall_run_id check_hold
+OWN_CHECKS_c8 := check_x_reset_id check_floorplan check_floorplan_final check_utilization check_slvt check_clock_tree \
+	check_scan check_views stall_run_id check_hold
 
-.PHONY: signoff signoff_base signoff_eco signoff_1g signoff_layout check_x_reset_id
-signoff: signoff_base signoff_eco signoff_1g
+.PHONY: signoff signoff_base signoff_eco signoff_1g signoff_c8 signoff_layout check_x_reset_id
+signoff: signoff_base signoff_eco signoff_1g signoff_c8
 
 signoff_base:
 	$(MAKE) LAYOUT=base signoff_layout
@@ -119,10 +128,13 @@ signoff_eco:
 signoff_1g:
 	$(MAKE) GRADE=1g signoff_layout
 
+signoff_c8:
+	$(MAKE) DERIVATIVE=c8 signoff_layout
+
 signoff_layout: synth floorplan place final views report_valid_copies report_hold \
-		$(if $(filter eco,$(LAYOUT)),id_synth drc report_eco) $(if $(GRADE),drc report_classes report_vt)
+		$(if $(filter eco,$(LAYOUT)),id_synth drc report_eco) $(if $(PRODUCT),drc report_classes report_vt)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/$(SIGNOFF_NAME)
-	$(MAKE) LAYOUT=$(LAYOUT) GRADE=$(GRADE) -k $(or $(OWN_CHECKS_$(GRADE)),$(OWN_CHECKS_$(LAYOUT)))
+	$(MAKE) LAYOUT=$(LAYOUT) GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE) -k $(or $(OWN_CHECKS_$(PRODUCT)),$(OWN_CHECKS_$(LAYOUT)))
 
 check_x_reset_id: id_src
 	NUM_CLASSES=$(NUM_CLASSES) CHECK_DIR=$(CHECKS_DIR)/id scripts/check_x_reset.sh $(ID_SRC)/rtl/vd_regs.v

@@ -449,6 +449,122 @@ ahead of the flip-flops from a branch near the top of the ``clk`` tree, since
 their 50 ps hold time sets their inputs' hold and their reads have over
 500 ps of setup slack at SS. The sign-off constraints are not changed.
 
+Eight-class derivative
+----------------------
+
+The derivative ``pewter_vd_c8`` is release 1.3's function (the ``ID``
+register included) with ``NUM_CLASSES`` 8, at 850 MHz, on an outline of its
+own. Ports, clocks, modes, constraints and margins are the macro's; ``ID``
+reads ``0x5644_0815`` (P = 8, layout revision ``0x15``). It is built from
+the same sources by the parameter alone (``make DERIVATIVE=c8``). This
+section is its plan, written from its first synthesis and floorplan before
+placement.
+
+Sizes. The first synthesis gives the figures below. The 696 flip-flops more
+than the macro's are the filter bank's (its estimate and history copies,
+products and outputs follow P: 572 bits at 4 classes, 1,100 at 8) and the
+coefficients (24 bits a class, once in the register file on ``aclk`` and
+once in the core copies on ``clk``).
+
+========================================  ===================  ====================
+item                                      NUM_CLASSES 8        NUM_CLASSES 4
+========================================  ===================  ====================
+synthesized cells (estimate 63,300)       63,165               53,453
+flip-flops (all scan)                     4,471                3,775
+clock gates (ICGx4)                       133                  113
+standard-cell area at floorplan           7,913.0 um2          6,664.5 um2
+taps                                      91.5 um2             82.4 um2
+macro area                                2,106.7 um2          2,106.7 um2
+core                                      169.29 by 112.86 um  157.95 by 105.30 um
+die                                       175.77 by 117.18 um  164.43 by 109.62 um
+die area                                  20,596.7 um2         18,024.8 um2
+utilization at floorplan                  52.92%               53.23%
+========================================  ===================  ====================
+
+Outline and pins. The floorplan sizes the core exactly as for the macro: a
+1.5:1 core at 53% utilization, rounded to whole row pairs and sites, with the
+same margins (60 sites and 8 rows) to the die edge. Pins keep their edges,
+layers and order. Each edge's pins are spread over the same span about the
+middle of that edge as on the macro (west pins over 60 um about mid-height,
+the north write and read channels from 2 to 70 um either side of ``aclk``,
+the south pins within 14 um of ``clk``, ``fd_`` within 1 um of mid-height on
+the east edge), so every pin moves with the middle of its edge: ``clk`` at
+x = 87.900 um, ``aclk`` at x = 87.900 um, ``fe_sample0[0]`` at
+y = 62.700 um, ``fd_valid`` at y = 59.580 um.
+
+Macros. Same rules and columns as the macro's: R0 or MY, x on the site grid,
+y on the 8-row grid, stacks centred in the core with 16 rows between the
+banks of a column. Lower left corners (um):
+
+====================================  ======  ================  ================
+macro                                 orient  NUM_CLASSES 8     NUM_CLASSES 4
+====================================  ======  ================  ================
+delay line, even and odd              MY      23.22, 15.12      23.22, 10.80
+                                              23.22, 62.64      23.22, 58.32
+traceback banks 0 and 1 (facing)      MY      141.75, 15.12     130.41, 10.80
+                                              141.75, 62.64     130.41, 58.32
+traceback banks 2 and 3 (east)        R0      164.16, 15.12     152.82, 10.80
+                                              164.16, 62.64     152.82, 58.32
+====================================  ======  ================  ================
+
+Where the logic goes. The order west to east stays: port registers,
+preliminary detector and loop-error unit in the 20 um west strip; the
+delay-line column; the filter bank, the branch metrics and the final ACS in
+the middle; the traceback columns at the east edge; the register file under
+the north pins. The middle, between the halos of the delay-line column and
+the facing traceback column, grows from 95.0 by 105.3 um to 106.2 by
+112.9 um, which holds the filter bank's extra area (about 1,250 um2 of the
+1,250 um2 the derivative adds) without moving the final ACS away from the
+traceback columns. No region or fence is drawn: as on the macro, the global
+placer orders the units by their connections, and the placed layout is read
+unit by unit before clock-tree synthesis. If the placer spreads the filter
+bank along the delay-line column and the branch metrics between it and the
+final ACS, the data flow holds; if the filter outputs land on both sides of
+the branch metrics, the broadcast below pays the distance twice and the
+filter bank gets a placement guide east of the delay-line column.
+
+Paths that cross the larger core, in order of risk:
+
+1. Filter outputs to final errors (stage D+11 to D+12). 160 bits of ``z``
+   (8 classes, 2 samples, 10 bits), each driving the error of its class's 4
+   patterns (8 at 4 classes), through a subtract and a clamp. Fanout per
+   ``z`` bit halves, but the sources spread over twice the products' area,
+   so the longest wire grows. At 1 GHz the 4-class grade kept 37.6 ps on
+   its worst path; at 850 MHz this class has about 210 ps more.
+2. Final radix-4 metrics to the final ACS (D+13 to D+14). 64 metrics of 7
+   bits into 16 states; unchanged in size, but the ACS may sit further east.
+3. Delay line to noise estimates (D+8 to D+9). The delay-line outputs now
+   feed four history copies instead of two; the copies sit further from the
+   delay-line column.
+4. Coefficient copies: the 192 coefficient bits run from the register file
+   under the north edge (``aclk``) to the core copies (``clk``) and on to
+   the product registers, one ``clk`` period each, over up to 115 um.
+5. ``fe_valid`` copies to the clock-gate enables: 133 gates instead of 113,
+   over a wider die.
+6. Decision word to the traceback SRAM inputs and SRAM read data back: the
+   traceback columns move 11.3 um east with the die.
+7. The clock trees: 4,471 flip-flops and six macros; insertion at most
+   350 ps and port-register skew within 30 ps (the macro: 216 and 239 ps
+   mean insertion, 22.8 ps skew).
+
+Each class is reported with its worst placed and routed slack at SS by
+``make DERIVATIVE=c8 report_classes``. Setup repair runs at placement, after
+the clock tree and on the global-route estimate, with the speed grade's
+margins if the placed slack calls for them; a timing ECO on the routed
+database, if needed, repairs hold with a margin per class (20 ps on SRAM
+input pins and 5 ps elsewhere, each plus what the reroute moves hold). No
+RTL change is made for the derivative: a class that cannot close by
+placement, repair and the ECO is left open with its best figure and the RTL
+change it would need.
+
+Power and supply. At SS on the workload the macro draws 39.44 mW, of which
+the macros 20.57 mW. The derivative adds about 19% of standard cells,
+mostly flip-flops and multipliers of the filter bank that switch with every
+step: about 45 mW is expected, against the 50 mW target. The supply grid is
+the macro's (M1 and M2 rails, M5 straps, M8 and M9 mesh at a 10.8 um pitch),
+so every macro column lies within 5.4 um of an M9 pair; the macro's worst
+rail drop was 0.98%.
+
 Spare cells
 -----------
 

@@ -1,6 +1,7 @@
 ID_BUILD ?= build/id
-# A speed grade sets its own layout revision in the ID value (the patches carry release 1.3's 0x13) and its clk
-# period in ps. Left empty, the copy is the patches' alone, as the planted faults of the ID logic need.
+# A speed grade or derivative sets its own layout revision in the ID value (the patches carry release 1.3's 0x13)
+# and the class count of the copy's top level; a grade also its clk period in ps. Left empty, the copy is the
+# patches' alone, as the planted faults of the ID logic need.
 ID_REVISION ?=
 ID_CLOCK_PS ?=
 ID_SRC := $(ID_BUILD)/src
@@ -29,7 +30,7 @@ $(ID_SRC)/design.json: $(ID_BUILD)/src.hash
 	for patch in $(ID_PATCHES); do \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s -d $(ID_SRC).new < $$patch || exit 1; \
 	done
-	$(if $(ID_REVISION),python3 eco/id/revision.py $(ID_SRC).new $(ID_REVISION))
+	$(if $(ID_REVISION),python3 eco/id/revision.py $(ID_SRC).new $(ID_REVISION) $(NUM_CLASSES))
 	python3 $(ID_SRC).new/model/make_cases.py --classes $(NUM_CLASSES) --out $(ID_SRC).new/tests/cases \
 		> $(ID_BUILD)/make_cases.log
 	python3 eco/id/design_json.py design.json $(ID_SRC) $(ID_CLOCK_PS) > $(ID_SRC).new/design.json

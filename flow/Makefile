@@ -20,7 +20,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FIXED_ROOT ?= $(FLOW_DIR)/fixed_root.sh
 FLOW_ENV = $(FIXED_ROOT) env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/nonexistent LANG=C.UTF-8 \
 	QT_QPA_PLATFORM=offscreen TOP=$(TOP) RESULTS_DIR=$(FLOW_BUILD) REPORTS_DIR=$(FLOW_BUILD)/reports \
-	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(GRADE_ENV)
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(PRODUCT_ENV)
 OPENROAD = openroad -no_init -exit -threads 4
 
 # layouts
@@ -44,7 +44,7 @@ FINAL_ENV = $(FLOW_ENV) RESULTS_DIR=$(FINAL_BUILD) REPORTS_DIR=$(FINAL_BUILD)/re
 # stamp is rewritten only then, so dates alone never start a stage.
 define hash_stamp
 	@mkdir -p $(dir $@) $(LOG_DIR)
-	@{ echo '$(1)$(if $(GRADE_ENV), $(GRADE_ENV))'; cat $(2); } | sha256sum > $@.new
+	@{ echo '$(1)$(if $(PRODUCT_ENV), $(PRODUCT_ENV))'; cat $(2); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -6,7 +6,7 @@ ID_BUILD := build/id_1g
 ID_REVISION := 0x14
 CLOCK_PERIOD := 1000
 ID_CLOCK_PS := $(CLOCK_PERIOD)
-SIGNOFF_CONFIG_grade := signoff/pewter_vd_1g.toml
+SIGNOFF_CONFIG_product := signoff/pewter_vd_1g.toml
 CHECKS_DIR := build/checks_1g
 export CHECK_DIR := $(CHECKS_DIR)
 # checks outside the flow read func.sdc at the grade's period
@@ -19,7 +19,7 @@ RTL_FILES := $(addprefix $(ID_BUILD)/src/,$(shell python3 -c 'import json; print
 # stage settings
 # the outline is release 1.1's, so the core no longer follows the cell area
 # setup is repaired to margins that cover what the tree and global route take from placement's estimate
-GRADE_ENV := CLK_PERIOD_PS=$(CLOCK_PERIOD) FLOORPLAN_DIE="164.43 109.62" PLACE_SETUP_MARGIN=50 CTS_SETUP_MARGIN=30 \
+PRODUCT_ENV := CLK_PERIOD_PS=$(CLOCK_PERIOD) FLOORPLAN_DIE="164.43 109.62" PLACE_SETUP_MARGIN=50 CTS_SETUP_MARGIN=30 \
 	ROUTE_SETUP_MARGIN=20
 
 # the timing ECO's margins over sign-off's setup goal and the flow's hold constraints

@@ -117,6 +117,17 @@ report_slack "gated branches delayed"
 # route, which holds no routes yet and stops the repair (RSZ-0074).
 set setup_margin $::env(TIMING_ECO_SETUP_MARGIN)
 set hold_margin $::env(TIMING_ECO_HOLD_MARGIN)
+# Hold margin per class: with TIMING_ECO_HOLD_MARGIN_SRAM set, TIMING_ECO_HOLD_MARGIN is the other endpoints'
+# margin and the SRAM input pins get theirs through the hold uncertainty of the SRAM clock pins, the sign-off
+# constraints' 8 ps plus the difference (flow.sdc's 24 ps gives them 16 ps more than the rest). Unset, every
+# endpoint has the one margin over flow.sdc, as before.
+set hold_margin_sram [expr {[info exists ::env(TIMING_ECO_HOLD_MARGIN_SRAM)] ? $::env(TIMING_ECO_HOLD_MARGIN_SRAM) : ""}]
+if {$hold_margin_sram ne ""} {
+    set sram_uncertainty [expr {8 + $hold_margin_sram - $hold_margin}]
+    set_clock_uncertainty -hold $sram_uncertainty \
+        [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == clk"]
+    puts "timing_eco: hold margin $hold_margin ps, SRAM clock pins' hold uncertainty $sram_uncertainty ps"
+}
 set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin {*}$setup_moves
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
@@ -227,6 +238,6 @@ write_db $results/5_eco.odb
 set report [open $reports/5_eco.txt w]
 puts $report [format "cells added %d, removed %d, resized %d, moved %d; nets routed again %d" $added $removed \
     $resized $moved [dict size $touched]]
-puts $report "setup margin $setup_margin ps, hold margin $hold_margin ps"
+puts $report "setup margin $setup_margin ps, hold margin $hold_margin ps[expr {$hold_margin_sram ne "" ? ", SRAM input pins $hold_margin_sram ps" : ""}]"
 close $report
 puts [exec cat $reports/5_eco.txt]

@@ -29,6 +29,16 @@ set classes [list \
     "delay line to NP-filter estimates" [list -from [registers u_delay_line.*] -to [registers u_np_filter.estimate_group*]] \
     "preliminary ACS to ACS" [list -from [registers u_prelim.acs*] -to [registers u_prelim.acs*]] \
     "preliminary ACS to best-state decision" [list -from [registers u_prelim.acs*] -to [registers u_prelim.pd_decision*]] \
+    "NP estimates and history to products" [list -from [registers "u_np_filter.estimate_group* u_np_filter.history_group*"] \
+        -to [registers u_np_filter.product_group*]] \
+    "NP products to filter outputs z" [list -from [registers u_np_filter.product_group*] -to [registers u_np_filter.z_group*]] \
+    "filter outputs z to final errors" [list -from [registers u_np_filter.z_group*] \
+        -to [registers u_branch_metric.error_group*]] \
+    "final errors to radix-4 metrics" [list -from [registers u_branch_metric.error_group*] \
+        -to [registers u_branch_metric.metric_group*]] \
+    "radix-4 metrics to final ACS" [list -from [registers u_branch_metric.metric_group*] -to [registers u_acs.*]] \
+    "coefficient copies to products" [list -from [registers u_core_config.*] -to [registers u_np_filter.*]] \
+    "register file to coefficient copies" [list -from [registers u_regs.*] -to [registers u_core_config.*]] \
     "final ACS" [list -from [registers u_acs.*] -to [registers u_acs.*]] \
     "traceback SRAM inputs" [list -to $macro_inputs] \
     "traceback SRAM outputs" [list -from $traceback_macros] \
