@@ -44,9 +44,20 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early$(if $(PRODUCT),_$(PRODUCT))
 
-ci: model_test check_x_reset function id_model_test id_function place check_floorplan early
-	$(MAKE) GRADE=1g product_ci
-	$(MAKE) DERIVATIVE=c8 product_ci
+# the 850 MHz products, the grade and the derivative side by side, each in order, with their output kept apart
+.PHONY: ci_base ci_1g ci_c8
+ci:
+	$(MAKE) -j 3 --output-sync=recurse ci_base ci_1g ci_c8
+
+ci_base:
+	@start=$$(date +%s); \
+	$(MAKE) -j 1 model_test check_x_reset function id_model_test id_function place check_floorplan early || exit 1; \
+	echo "ci_base took $$(( $$(date +%s) - start )) s"
+
+ci_1g ci_c8: ci_%:
+	@start=$$(date +%s); \
+	$(MAKE) -j 1 $(if $(filter 1g,$*),GRADE,DERIVATIVE)=$* product_ci || exit 1; \
+	echo "$@ took $$(( $$(date +%s) - start )) s"
 
 # a grade's or derivative's bench at its own rate, class count and ID value, and its flow through placement
 .PHONY: product_ci product_function
@@ -114,7 +125,7 @@ OWN_CHECKS_eco := check_x_reset_id check_floorplan_final check_utilization check
 OWN_CHECKS_1g := check_x_reset_id check_floorplan check_floorplan_final check_utilization check_slvt check_clock_tree \
 	check_scan check_views check_footprint stall_run_id check_hold
 OWN_CHECKS_c8 := check_x_reset_id check_floorplan check_floorplan_final check_utilization check_slvt check_clock_tree \
-	check_scan check_views stall_run_id check_hold
+	check_scan check_views check_pins stall_run_id check_hold
 
 .PHONY: signoff signoff_base signoff_eco signoff_1g signoff_c8 signoff_layout check_x_reset_id
 signoff: signoff_base signoff_eco signoff_1g signoff_c8
@@ -132,7 +143,7 @@ signoff_c8:
 	$(MAKE) DERIVATIVE=c8 signoff_layout
 
 signoff_layout: synth floorplan place final views report_valid_copies report_hold \
-		$(if $(filter eco,$(LAYOUT)),id_synth drc report_eco) $(if $(PRODUCT),drc report_classes report_vt)
+		$(if $(filter eco,$(LAYOUT)),id_synth drc report_eco) $(if $(PRODUCT),drc report_classes report_vt report_worst_paths) figures
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/$(SIGNOFF_NAME)
 	$(MAKE) LAYOUT=$(LAYOUT) GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE) -k $(or $(OWN_CHECKS_$(PRODUCT)),$(OWN_CHECKS_$(LAYOUT)))
 
@@ -164,6 +175,21 @@ $(FINAL_BUILD)/reports/6_path_classes.txt: $(FINAL_BUILD)/6_final.odb $(FINAL_BU
 	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $@.log > $@
 	cat $@
 
-# layout picture of the routed design
+# the worst setup path at SS in func and the worst hold path at FF in each mode, in full
+.PHONY: report_worst_paths
+report_worst_paths: $(FINAL_BUILD)/reports/6_worst_paths.txt
+
+$(FINAL_BUILD)/reports/6_worst_paths.txt: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/reports/6_final_timing_SS.txt \
+		$(FINAL_BUILD)/reports/6_final_timing_FF.txt scripts/report_worst_paths.tcl constraints/func.sdc constraints/shift.sdc
+	{ for check in SS:func:max FF:func:min FF:shift:min; do \
+	    corner=$${check%%:*}; rest=$${check#*:}; \
+	    $(FINAL_ENV) DATABASE=$< SPEF=$(FINAL_BUILD)/6_final_$$corner.spef CORNERS=$$corner PATH_MODE=$${rest%%:*} \
+	      PATH_SIDE=$${rest#*:} $(OPENROAD) scripts/report_worst_paths.tcl || exit 1; \
+	  done; } > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $@.log > $@
+	cat $@
+
+# layout picture of the routed design, every product at one size and with one set of layers, on a palette
 figures: $(FINAL_BUILD)/6_final.odb
-	$(FINAL_ENV) DATABASE=$< IMAGE=$(FINAL_BUILD)/reports/6_final_layout.png $(OPENROAD) scripts/layout_picture.tcl
+	$(FINAL_ENV) DATABASE=$< IMAGE=$(FINAL_BUILD)/reports/6_final_layout_rgb.png $(OPENROAD) scripts/layout_picture.tcl
+	python3 scripts/png_palette.py $(FINAL_BUILD)/reports/6_final_layout_rgb.png $(FINAL_BUILD)/reports/6_final_layout.png

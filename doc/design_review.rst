@@ -158,3 +158,136 @@ Suspected items
        decisions.
      - Stated in the interface document.
      - Every bench run checks the ``le_`` cycle.
+
+Eight-class derivative
+----------------------
+
+The derivative's plan (specification, section "Eight-class derivative") was
+reviewed after its first synthesis and floorplan, before placement, by one
+reviewer who had only the requirements and the plan. Findings C8-1 to C8-12
+follow. Where a finding asked for what the project already does outside the
+plan, the fix is a statement in the plan and the row names the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C8-1
+     - The plan names no verification at eight classes. A fault that shows
+       only at P = 8 (a class index that wraps at 4) would pass, and a power
+       workload with equal coefficients would understate the multipliers'
+       activity.
+     - high
+     - The plan states that every bench case is generated at P = 8, with
+       eight different coefficient sets in the workload, that the stall run
+       repeats on the RTL and the routed netlist at P = 8 with every ``ID``
+       read checked, and that power takes the P = 8 workload's activity.
+     - ``signoff run signoff/pewter_vd_c8.toml --only lock,design,bench``
+       (run 35: 16 of 16 bench items, throughput 1.7007 Gb/s, early
+       latency 8) and, at release, the full sign-off and ``stall_run_id``.
+   * - C8-2
+     - Hold looked left to an optional ECO in the functional mode, with no
+       chain count and no number for the reroute allowance.
+     - high
+     - The plan states that hold is repaired after the clock tree and on the
+       global-route estimate in both modes (the flow leaves ``scan_en``
+       free), to 10 ps over the flow constraints (26 ps on SRAM inputs),
+       and that an ECO, if needed, repairs to 26.4 and 11.4 ps (20 and 5 ps
+       plus the 6.4 ps the grade's reroute moved hold). Chains: seven on
+       ``clk`` and one on ``aclk``. SRAM figures are marked as estimates.
+     - ``check_hold`` in both modes and sign-off hold at FF on the routed
+       derivative.
+   * - C8-3
+     - The ``aclk`` to ``clk`` paths have no stated constraint. Taken at
+       2,353 and 1,176 ps the clocks would drift 1 ps a cycle, and the two
+       trees differ by about 23 ps.
+     - medium
+     - The constraints define ``aclk`` at twice the ``clk`` period from the
+       same source, edge-aligned, and sign-off takes the two as related
+       clocks. The crossing paths are a path class of their own
+       (register file to coefficient copies).
+     - ``make DERIVATIVE=c8 report_classes`` and sign-off timing in both
+       directions at SS and FF.
+   * - C8-4
+     - Insertion was quoted as a mean against a 350 ps cap, and the port
+       registers' clock arrival and the ``fe_valid`` enable paths had no
+       stated budget.
+     - medium
+     - The latest insertion with derate is held to 350 ps by the project's
+       clock-tree check, port registers to 30 ps of skew by sign-off, the
+       ``fe_valid`` enable paths are a path class, and the integration
+       notes give the insertion per corner and the Liberty views carry it.
+     - ``check_clock_tree`` and sign-off clocks on the routed derivative.
+   * - C8-5
+     - Setup repair was not tied to the +30 ps target, the SLVT bound was
+       not stated, and "class" meant both path groups and pattern classes.
+     - medium
+     - The plan states the repair margins of each stage and the SLVT bound
+       (25% of cells, counted by the project's check), and says "path
+       class" for a group of paths and "pattern class" for P.
+     - ``check_slvt`` and sign-off's setup goal (+30 ps).
+   * - C8-6
+     - The plan gave the filter-output paths about 210 ps more at 850 MHz
+       than at 1 GHz; the periods differ by 176 ps.
+     - low
+     - Corrected to 176 ps; the derivative's own placed slack is reported.
+     - Run 33 (placed classes).
+   * - C8-7
+     - The plan's flip-flop breakdown adds to 720, the table to 696, and
+       all added area was given to the filter bank.
+     - low
+     - The plan gives the registers and clock gates by unit from the placed
+       database (716 = 696 flip-flops and 20 gates). The middle's width
+       (106.2 um, from the macro edges and halos) stands.
+     - ``scripts/report_units.tcl`` on run 33's placement.
+   * - C8-8
+     - The macro stacks sit 1.3 um above the core's centre, so the channel
+       between the east banks might miss the ``fd_`` pins.
+     - low
+     - No change: the stacks follow the macro's floorplan rule (the lower
+       bank rounded to the 8-row grid, the upper bank 16 rows above it,
+       rounded up). The ``fd_`` pins (y = 57.6 to 59.6 um) lie in the
+       channel between the banks (57.1 to 62.6 um).
+     - ``check_floorplan`` (port registers within 10 um) on the placed and
+       routed derivative.
+   * - C8-9
+     - The 45 mW power estimate was not derived, and half of it is SRAM
+       power from a typical-only model.
+     - medium
+     - The plan derives 43 mW by scaling the standard cells' 18.87 mW by
+       their area, and marks SRAM power as an estimate.
+     - Sign-off power at SS on the P = 8 workload.
+   * - C8-10
+     - The grid's M5 straps were read as supply below M8.
+     - medium
+     - Not changed: the supply pins and mesh are on M8 and M9, and the M1
+       and M2 rails with the M5 straps are the cells' and SRAMs'
+       connections to it, as on the signed-off macro. Signals stay on M1
+       to M7. Static IR is run again on the derivative with 1.0 mW per
+       SRAM.
+     - Sign-off routing, grid and IR checks on the derivative.
+   * - C8-11
+     - No register map for classes 4 to 7, the ID revision looked like a
+       second parameter, and the hand-off items (cell name, pin and supply
+       positions, outline limit) were not listed.
+     - medium
+     - The interface document maps ``COEF``\ *c* at ``0x10`` + 4\ *c* for
+       every class. The revision is a property of the layout and is written
+       into the copy with the class count. Both products keep the cell name
+       ``pewter_vd`` (they are alternatives, never in one library). The
+       outline is a goal of the derivative's configuration, and the
+       integration notes give its outline, pins and supply.
+     - The bench's ``ID`` and ``config`` runs at P = 8 (run 35); sign-off's
+       ``die_area_um2`` goal.
+   * - C8-12
+     - Two configurations in one repository read as a comparison study.
+     - medium
+     - Not changed: the derivative is a product of its own beside the
+       released four-class macro, built from the same sources by the
+       parameter.
+     - \-

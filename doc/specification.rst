@@ -454,17 +454,20 @@ Eight-class derivative
 
 The derivative ``pewter_vd_c8`` is release 1.3's function (the ``ID``
 register included) with ``NUM_CLASSES`` 8, at 850 MHz, on an outline of its
-own. Ports, clocks, modes, constraints and margins are the macro's; ``ID``
-reads ``0x5644_0815`` (P = 8, layout revision ``0x15``). It is built from
-the same sources by the parameter alone (``make DERIVATIVE=c8``). This
-section is its plan, written from its first synthesis and floorplan before
-placement.
+own. Ports, clocks, modes, constraints and margins are the macro's, and
+``ID`` reads ``0x5644_0815`` (P = 8, layout revision ``0x15``). It is built
+from the same sources by the parameter (``make DERIVATIVE=c8``), and the
+layout revision is written into the copy with the class count. Both products
+keep the cell name ``pewter_vd``, since they are alternatives and never sit
+in one library. This section is its plan, written from its first synthesis
+and floorplan before placement and amended after review (design review,
+findings C8-1 to C8-12).
 
-Sizes. The first synthesis gives the figures below. The 696 flip-flops more
-than the macro's are the filter bank's (its estimate and history copies,
-products and outputs follow P: 572 bits at 4 classes, 1,100 at 8) and the
-coefficients (24 bits a class, once in the register file on ``aclk`` and
-once in the core copies on ``clk``).
+Sizes. The first synthesis gives the figures below. Of the 716 registers
+and clock gates added (696 flip-flops and 20 gates), the filter bank holds
+520 (history copies 42, products 396, outputs 82), the core copies of the
+coefficients 96 and the register file 100, counted by unit on the placed
+database.
 
 ========================================  ===================  ====================
 item                                      NUM_CLASSES 8        NUM_CLASSES 4
@@ -529,8 +532,9 @@ Paths that cross the larger core, in order of risk:
    (8 classes, 2 samples, 10 bits), each driving the error of its class's 4
    patterns (8 at 4 classes), through a subtract and a clamp. Fanout per
    ``z`` bit halves, but the sources spread over twice the products' area,
-   so the longest wire grows. At 1 GHz the 4-class grade kept 37.6 ps on
-   its worst path; at 850 MHz this class has about 210 ps more.
+   so the longest wire grows. The period alone gives this path class
+   176 ps more than in the 1 GHz grade, whose worst routed path at SS
+   (filter-bank history to products) kept 37.6 ps.
 2. Final radix-4 metrics to the final ACS (D+13 to D+14). 64 metrics of 7
    bits into 16 states; unchanged in size, but the ACS may sit further east.
 3. Delay line to noise estimates (D+8 to D+9). The delay-line outputs now
@@ -547,20 +551,33 @@ Paths that cross the larger core, in order of risk:
    350 ps and port-register skew within 30 ps (the macro: 216 and 239 ps
    mean insertion, 22.8 ps skew).
 
-Each class is reported with its worst placed and routed slack at SS by
-``make DERIVATIVE=c8 report_classes``. Setup repair runs at placement, after
-the clock tree and on the global-route estimate, with the speed grade's
-margins if the placed slack calls for them; a timing ECO on the routed
-database, if needed, repairs hold with a margin per class (20 ps on SRAM
-input pins and 5 ps elsewhere, each plus what the reroute moves hold). No
-RTL change is made for the derivative: a class that cannot close by
-placement, repair and the ECO is left open with its best figure and the RTL
-change it would need.
+Each path class is reported with its worst placed and routed slack at SS
+by ``make DERIVATIVE=c8 report_classes`` (a path class is a group of
+paths; a pattern class is one of the P noise predictors). The ``aclk`` to
+``clk`` paths are timed as related clocks, ``aclk`` being twice the ``clk``
+period from the same source and edge-aligned. Setup is repaired at
+placement, after the clock tree (5 ps of margin) and on the global-route
+estimate (15 ps), and hold after the clock tree and on the global-route
+estimate to 10 ps over the flow constraints (26 ps on SRAM inputs) in both
+modes, since the flow leaves ``scan_en`` free. The speed grade's larger
+setup margins are taken only if the placed slack calls for them. A timing
+ECO on the routed database, if needed, repairs hold with a margin per path
+class: 26.4 ps on SRAM input pins and 11.4 ps elsewhere, the targets plus
+the 6.4 ps that the grade's reroute moved hold. SLVT cells are held to 25%
+of all cells. No RTL change is made for the derivative. A path class that
+cannot close by placement, repair and the ECO is left open with its best
+figure and the RTL change it would need.
+
+Verification. Every bench case is generated at P = 8, the workload with
+eight different coefficient sets, and the bench checks ``ID`` against
+P = 8 and revision ``0x15``. The stall run repeats on the RTL and on the
+routed netlist at P = 8 with every ``ID`` read checked, and power takes the
+activity of the P = 8 workload.
 
 Power and supply. At SS on the workload the macro draws 39.44 mW, of which
-the macros 20.57 mW. The derivative adds about 19% of standard cells,
-mostly flip-flops and multipliers of the filter bank that switch with every
-step: about 45 mW is expected, against the 50 mW target. The supply grid is
+the SRAMs 20.57 mW from their typical-only model (an estimate). Scaling the
+standard cells' 18.87 mW by the 19% of cell area added gives about 43 mW,
+against the 50 mW target. The supply grid is
 the macro's (M1 and M2 rails, M5 straps, M8 and M9 mesh at a 10.8 um pitch),
 so every macro column lies within 5.4 um of an M9 pair; the macro's worst
 rail drop was 0.98%.

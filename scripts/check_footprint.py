@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# usage: check_footprint.py GRADE_LEF [REFERENCE_LEF]
+# usage: check_footprint.py [--edges] LEF [REFERENCE_LEF]
+# --edges compares only each pin's edge, layer and place in the order along its edge, for an outline of its own
 import argparse
 import os
 import re
@@ -265,8 +266,55 @@ def compare_shapes(label, reference, grade, supply):
     return report(label, problems, f"{pins} pins, {shapes} shapes alike")
 
 
+def pin_edges(macro):
+    width, _, height = macro["fields"]["SIZE"][0].split()
+    width, height = Decimal(width), Decimal(height)
+    edges = {}
+    for pin in macro["pins"]:
+        if pin["use"] in SUPPLY_USES:
+            continue
+        rects = [shape.split() for port in pin["ports"] for shape in port if " RECT " in f" {shape} "]
+        if not rects:
+            edges[pin["name"]] = ("none", "none", Decimal(0))
+            continue
+        layer, values = rects[0][0], [Decimal(value) for value in rects[0][-4:]]
+        x_low, y_low, x_high, y_high = values
+        if x_low <= 0:
+            edge, along = "west", (y_low + y_high) / 2
+        elif x_high >= width:
+            edge, along = "east", (y_low + y_high) / 2
+        elif y_low <= 0:
+            edge, along = "south", (x_low + x_high) / 2
+        elif y_high >= height:
+            edge, along = "north", (x_low + x_high) / 2
+        else:
+            edge, along = "inside", x_low
+        edges[pin["name"]] = (edge, layer, along)
+    return edges
+
+
+def compare_edges(reference, grade):
+    ours, theirs = pin_edges(reference), pin_edges(grade)
+    problems = [f"{name} missing" for name in ours if name not in theirs]
+    problems += [f"{name} not in reference" for name in theirs if name not in ours]
+    for name, (edge, layer, _) in ours.items():
+        if name in theirs and theirs[name][:2] != (edge, layer):
+            problems.append(f"{name} on {edge} {layer} in reference, {theirs[name][0]} {theirs[name][1]}")
+    for edge in ("west", "east", "south", "north"):
+        order = [name for name, place in sorted(ours.items(), key=lambda item: item[1][2]) if place[0] == edge]
+        other = [name for name, place in sorted(theirs.items(), key=lambda item: item[1][2]) if place[0] == edge]
+        for position, (mine, their) in enumerate(zip(order, other), 1):
+            if mine != their:
+                problems.append(f"{edge} pin {position} is {mine} in reference, {their}")
+                break
+    counts = Counter(place[0] for place in ours.values())
+    summary = ", ".join(f"{counts[edge]} {edge}" for edge in ("west", "east", "south", "north"))
+    return report("pin edges, layers and order", problems, f"{len(ours)} signal pins alike ({summary})")
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--edges", action="store_true")
     parser.add_argument("grade", type=Path)
     parser.add_argument("reference", nargs="?", type=Path,
                         default=Path(os.path.relpath(root / "views/base/pewter_vd.lef")))
@@ -279,6 +327,14 @@ def main():
         print("check_footprint: FAIL")
         return 1
     ours, theirs = reference["macros"][0], grade["macros"][0]
+    if arguments.edges:
+        results = [
+            compare_units(reference["units"], grade["units"]),
+            compare_edges(ours, theirs),
+            compare_kinds(ours["pins"], theirs["pins"]),
+        ]
+        print(f"check_footprint: {'PASS' if all(results) else 'FAIL'}")
+        return 0 if all(results) else 1
     results = [
         compare_units(reference["units"], grade["units"]),
         compare_macro(ours, theirs),
