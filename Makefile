@@ -133,7 +133,8 @@ signoff: signoff_base signoff_eco signoff_1g signoff_c8
 signoff_base:
 	$(MAKE) LAYOUT=base signoff_layout
 
-signoff_eco:
+# with make -j signoff the products build side by side, and the patch waits for the base it is made on
+signoff_eco: $(if $(filter signoff,$(MAKECMDGOALS)),signoff_base)
 	$(MAKE) LAYOUT=eco signoff_layout
 
 signoff_1g:
@@ -191,5 +192,5 @@ $(FINAL_BUILD)/reports/6_worst_paths.txt: $(FINAL_BUILD)/6_final.odb $(FINAL_BUI
 
 # layout picture of the routed design, every product at one size and with one set of layers, on a palette
 figures: $(FINAL_BUILD)/6_final.odb
-	$(FINAL_ENV) DATABASE=$< IMAGE=$(FINAL_BUILD)/reports/6_final_layout_rgb.png $(OPENROAD) scripts/layout_picture.tcl
-	python3 scripts/png_palette.py $(FINAL_BUILD)/reports/6_final_layout_rgb.png $(FINAL_BUILD)/reports/6_final_layout.png
+	$(FINAL_ENV) DATABASE=$< IMAGE=$(FINAL_BUILD)/reports/7_layout_rgb.png $(OPENROAD) scripts/layout_picture.tcl
+	python3 scripts/png_palette.py $(FINAL_BUILD)/reports/7_layout_rgb.png $(FINAL_BUILD)/reports/7_layout.png

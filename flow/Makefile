@@ -110,8 +110,11 @@ $(FLOW_BUILD)/5_route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
 	$(call hash_stamp,$(DONT_USE_CELLS),$(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/route.tcl \
 		constraints/flow.sdc constraints/func.sdc)
 
+# the routing stages take turns for memory (route_slot.sh); the slot changes nothing in their results
+ROUTE_SLOT ?= $(FLOW_DIR)/route_slot.sh
+
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.hash
-	$(call run_stage,5_route,$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/route.tcl)
+	$(call run_stage,5_route,$(ROUTE_SLOT) $(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/route.tcl)
 
 # timing ECO
 # A speed grade repairs its last setup and hold misses on the routed database, with the routed parasitics
@@ -127,7 +130,7 @@ $(FLOW_BUILD)/5_eco.hash: $(FLOW_BUILD)/5_route_SS.spef $(FLOW_BUILD)/5_route_FF
 		$(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing_eco.tcl constraints/flow.sdc constraints/func.sdc)
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash
-	$(call run_stage,5_eco,$(FLOW_ENV) $(TIMING_ECO) $(OPENROAD) $(FLOW_DIR)/timing_eco.tcl)
+	$(call run_stage,5_eco,$(ROUTE_SLOT) $(FLOW_ENV) $(TIMING_ECO) $(OPENROAD) $(FLOW_DIR)/timing_eco.tcl)
 
 $(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/$(ROUTED_STAGE).odb FORCE
 	$(call hash_stamp,final,$(FLOW_BUILD)/$(ROUTED_STAGE).odb $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/final.tcl)
@@ -167,7 +170,7 @@ ECO_ROUNDS ?= 10
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash
 	rm -f $(ECO_BUILD)/reports/6_eco_keepouts.txt $(ECO_BUILD)/reports/6_eco_check_*.rpt $(ECO_BUILD)/reports/6_eco_route_*.txt
-	$(call run_stage,6_eco_probe,$(ECO_ROUTE_ENV) ECO_PASS=probe $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
+	$(call run_stage,6_eco_probe,$(ROUTE_SLOT) $(ECO_ROUTE_ENV) ECO_PASS=probe $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
 	cat $(ECO_BUILD)/reports/6_eco_nets.txt $(ECO_BUILD)/reports/6_eco_release.txt > $(ECO_BUILD)/reports/6_eco_route_1.txt
 	touch $(ECO_BUILD)/reports/6_eco_keepouts.txt
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -179,7 +182,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash
 
 .PHONY: eco_round
 eco_round:
-	$(call run_stage,6_eco_route_$(ROUND),$(ECO_ROUTE_ENV) ECO_PASS=final ECO_ROUTE_DEF=$(ECO_BUILD)/$(START).def \
+	$(call run_stage,6_eco_route_$(ROUND),$(ROUTE_SLOT) $(ECO_ROUTE_ENV) ECO_PASS=final ECO_ROUTE_DEF=$(ECO_BUILD)/$(START).def \
 		ECO_ROUTE_LIST=$(ECO_BUILD)/reports/6_eco_route_$(ROUND).txt $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
 	$(call run_stage,6_eco_splice_$(ROUND),$(FLOW_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
 		ECO_SPLICE_DB=$(ECO_BUILD)/$(START).odb ECO_ROUTE_LIST=$(ECO_BUILD)/reports/6_eco_route_$(ROUND).txt \

@@ -16,3 +16,7 @@ RTL_FILES := $(addprefix $(ID_BUILD)/src/,$(shell python3 -c 'import json; print
 
 # stage settings
 PRODUCT_ENV :=
+
+# the timing ECO repairs hold to a margin per path class, the targets (20 ps on SRAM input pins, 5 ps elsewhere)
+# plus the 6.4 ps that the grade's reroute moved hold, and keeps setup 10 ps over sign-off's goal
+TIMING_ECO := TIMING_ECO_SETUP_MARGIN=40 TIMING_ECO_HOLD_MARGIN=11.4 TIMING_ECO_HOLD_MARGIN_SRAM=26.4

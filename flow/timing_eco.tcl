@@ -58,10 +58,11 @@ global_route -start_incremental
 
 # gated branches that arrive early
 # Every register counts for the port-register skew in shift mode. A clock gate whose registers all arrive more
-# than TIMING_ECO_EARLY_PS before their clock's mean at SS gets a buffer after it, about 20 ps.
-set early_limit $::env(TIMING_ECO_EARLY_PS)
+# than TIMING_ECO_EARLY_PS before their clock's mean at SS gets a buffer after it, about 20 ps. Unset, no branch
+# is delayed.
+set early_limit [expr {[info exists ::env(TIMING_ECO_EARLY_PS)] ? $::env(TIMING_ECO_EARLY_PS) : ""}]
 set branches {}
-foreach clock {clk aclk} {
+foreach clock [expr {$early_limit ne "" ? {clk aclk} : {}}] {
     set mean [dict get [lindex [::clock_arrival::measure $clock] 2] SS]
     dict for {pin arrivals} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]

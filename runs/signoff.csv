@@ -29,6 +29,21 @@ pewter_vd_1g,setup_slack_ns,0.037607
 pewter_vd_1g,synth_cells,53429
 pewter_vd_1g,timed_endpoints,19818
 pewter_vd_1g,wire_length_um,276069
+pewter_vd_c8,bench_early_latency_cycles,8
+pewter_vd_c8,bench_throughput_gbps,1.7007
+pewter_vd_c8,cell_area_um2,8136.06
+pewter_vd_c8,core_area_um2,19106.1
+pewter_vd_c8,die_area_um2,20596.7
+pewter_vd_c8,early_latency_spread_cycles,0
+pewter_vd_c8,excepted_endpoints,0
+pewter_vd_c8,exceptions,1
+pewter_vd_c8,hold_slack_ns,0.009376
+pewter_vd_c8,period_ns,1.176
+pewter_vd_c8,power_mw,42.614
+pewter_vd_c8,setup_slack_ns,0.045476
+pewter_vd_c8,synth_cells,63159
+pewter_vd_c8,timed_endpoints,23358
+pewter_vd_c8,wire_length_um,319082
 pewter_vd_id,bench_early_latency_cycles,8
 pewter_vd_id,bench_throughput_gbps,1.7007
 pewter_vd_id,cell_area_um2,6858.04

@@ -1,5 +1,5 @@
 source flow/platform.tcl
 read_db $::env(DATABASE)
 
-set image $::env(IMAGE)
-save_image -width 900 $image
+# one scale for every product, at which the GUI still writes the SRAMs' names
+save_image -resolution 0.18 $::env(IMAGE)
