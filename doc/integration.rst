@@ -259,9 +259,10 @@ offset     register      access      reset or value
 =========  ============  ==========  ================================================
 
 Every other offset answers SLVERR, and so does a write to ``ID``. The low
-byte of ``ID`` is the layout revision, ``0x13`` in release 1.3 and ``0x14``
-in the 1 GHz grade (``0x5644_0414``), and software can tell the detector's
-build from it.
+byte of ``ID`` is the layout revision, ``0x13`` in release 1.3, ``0x14``
+in the 1 GHz grade (``0x5644_0414``) and ``0x15`` in the eight-class
+derivative (``0x5644_0815``, with ``COEF4`` to ``COEF7`` at ``0x20`` to
+``0x2C``), and software can tell the detector's build from it.
 
 Scan
 ----
@@ -390,6 +391,64 @@ so the SoC clocks its registers on the port paths at the grade's means, not
 the 850 MHz macro's; the hand-off SDC of ``build/flow_1g/views`` gives the
 port delays with the grade's insertion folded in. Port-register skew is
 21.9 ps (sign-off's clocks check).
+
+Eight-class derivative
+----------------------
+
+The derivative ``pewter_vd_c8`` is the macro with eight pattern classes,
+release 1.3's function and 850 MHz. It keeps the cell name ``pewter_vd``,
+the ports, the pins' edges, layers and order, the clocks, the constraints
+and the port budgets of the 850 MHz macro, so everything in the sections
+above holds for it but the figures below. It is an alternative to the
+four-class macro and is not meant to sit in one library with it. Its
+abstract differs from the macro's in the outline and in the pins' places
+along each edge (``make DERIVATIVE=c8 check_pins``, run 34).
+
+=====================  ==================================================  ======
+item                   eight-class derivative                              run
+=====================  ==================================================  ======
+outline                175.77 by 117.18 um (20,596.7 um2)                  34
+core                   169.29 by 112.86 um, origin at (3.24, 2.16)         34
+``ID``                 ``0x5644_0815`` (P = 8, layout revision ``0x15``)   --
+coefficients           ``COEF0`` to ``COEF7`` at ``0x10`` to ``0x2C``      --
+power at SS            42.61 mW on the workload run                        34
+IR drop, worst rail    0.78% (4.94 mV) on ``VDD``, 0.69% on ``VSS``        34
+hold at FF             +25.5 ps on SRAM input pins, +9.4 ps elsewhere      34
+views                  ``views/c8/`` (``make DERIVATIVE=c8 views``)        34
+=====================  ==================================================  ======
+
+=====  =====  ====================  ==================================================================
+edge   layer  span                  pins in order (as on the macro)
+=====  =====  ====================  ==================================================================
+west   M4     y = 28.57 to 88.57    ``le_baseline`` first, ``pd_valid`` last
+east   M4     y = 57.61 to 59.58    ``fd_data[0]``, ``fd_data[1]``, ``fd_valid``
+north  M5     x = 17.87 to 157.88   write channels and ``aresetn``, ``aclk`` at x = 87.90, read
+                                    channels
+south  M5     x = 73.88 to 99.90    ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``clk`` at x = 87.90,
+                                    ``scan_out[7:0]``
+=====  =====  ====================  ==================================================================
+
+The supply mesh has the macro's layers, widths and pitch, with one more M9
+pair: ``VSS`` at x = 12.64 + 10.8 k and ``VDD`` at x = 15.84 + 10.8 k,
+k = 0 to 14, from y = 2.151 to 115.029, all 30 on M9 as pins. The M8
+straps lie at ``VSS`` y = 6.16 + 10.8 k and ``VDD`` y = 9.36 + 10.8 k,
+k = 0 to 9. The drop was analysed as for the macro, every M9 strap held at
+the ideal supply and each SRAM at 1.0 mW.
+
+=====  ======  ===================  ====================  ===================  ===
+clock  corner  mean insertion (ps)  flip-flops (ps)       latest derated (ps)  run
+=====  ======  ===================  ====================  ===================  ===
+clk    SS      226.9                208.6 to 249.4        268.9                34
+clk    TT      169.1                154.5 to 184.9        198.9                34
+clk    FF      136.1                123.5 to 148.2        159.0                34
+aclk   SS      248.9                234.8 to 261.3        279.4                34
+aclk   TT      183.7                172.7 to 193.7        206.7                34
+aclk   FF      146.0                136.7 to 154.8        164.9                34
+=====  ======  ===================  ====================  ===================  ===
+
+Port-register skew is 22.5 ps (sign-off's clocks check), and the hand-off
+SDC of ``build/flow_c8/views`` gives the port delays with the derivative's
+insertion folded in.
 
 Estimates
 ---------

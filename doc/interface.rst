@@ -189,7 +189,7 @@ offset     name             bits       field                                   r
 \                           15:8       *c*\ :sub:`0,2` (on *n*\ :sub:`k−2`)    0
 \                           23:16      *c*\ :sub:`0,3` (on *n*\ :sub:`k−3`)    0
 0x10+4c    ``COEF``\ *c*    as above   class *c* = 0 .. P − 1                  0
-``0xFC``   ``ID``           7:0        layout revision                         ``0x13``, ``0x14`` at 1 GHz (read-only)
+``0xFC``   ``ID``           7:0        layout revision                         ``0x13`` to ``0x15`` (read-only)
 \                           15:8       P, the number of classes                P (read-only)
 \                           23:16      block code, low byte                    ``0x44`` (read-only)
 \                           31:24      block code, high byte                   ``0x56`` (read-only)
@@ -203,7 +203,8 @@ offset is unmapped; with P = 8 the last configuration offset is ``0x2C``.
 build's ``NUM_CLASSES`` (``0x5644_0413`` with P = 4), and the layout
 revision counts releases of the layout (``0x13`` for release 1.3) and
 changes only with the layout. The 1 GHz speed grade has a layout of its own
-and reads ``0x14`` there (``0x5644_0414`` with P = 4). A read of ``ID`` answers OKAY with the timing
+and reads ``0x14`` there (``0x5644_0414`` with P = 4), and the eight-class
+derivative reads ``0x5644_0815``. A read of ``ID`` answers OKAY with the timing
 of any other read. ``ID`` cannot be written: a write to ``0xFC`` changes
 nothing and answers SLVERR, as a write to an unmapped offset does.
 

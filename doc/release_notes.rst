@@ -11,7 +11,45 @@ run in full.
 Release 1.5
 -----------
 
-Release 1.5 adds the eight-class derivative ``pewter_vd_c8``.
+Release 1.5 adds the eight-class derivative ``pewter_vd_c8``: release
+1.3's function at ``NUM_CLASSES`` 8 and 850 MHz, built from the same
+sources by the parameter (``make DERIVATIVE=c8``), on an outline of 175.77
+by 117.18 um sized from its own synthesis (63,165 cells against an
+estimate of 63,300, 52.92% at the floorplan). ``ID`` reads
+``0x5644_0815``. Its plan was written into the specification before
+placement and reviewed (findings C8-1 to C8-12 in the design review).
+
+Every path class closed with the macro's repair margins, the broadcast of
+the filter outputs to the final errors with 111 ps to spare. The routed
+layout missed FF hold by 8.4 ps on the head of the ``aclk`` scan chain, and
+the timing ECO, now with a hold margin per path class (26.4 ps on SRAM
+input pins, 11.4 ps elsewhere), closed it with 42 hold buffers. Run 34
+signed the derivative off in the project checkout: SIGNOFF PASS, setup
++45.5 ps, hold +25.5 and +9.4 ps, 42.61 mW, IR 0.78%, 2 SLVT cells, and
+every own check passed, ``check_pins`` (the pins' edges, layers and order
+against the macro's) among them.
+
+Also in this release:
+
+- The README gives the design, the products and their figures, and the
+  release history moved here.
+- Every product's picture is drawn by ``make figures`` at one scale, with
+  wiring, the supply mesh and the SRAMs' names, on a 256-colour palette.
+- ``make report_worst_paths`` writes the full worst setup path at SS and
+  hold path at FF with the sign-off constraints (``runs/reports/1g`` and
+  ``runs/reports/c8``).
+- The routing stages take turns in two slots, since three routers at once
+  exhausted the machine's 48 GB (run 31).
+- CI runs the 850 MHz products, the grade and the derivative side by side
+  (552 s in run 36).
+- The grade was rebuilt with the changed timing ECO and signed off with its
+  released record (run 32), and the base again passed ``check_base`` (run
+  37).
+
+Open: the release run in one fresh clone with all four products side by
+side has not been made; the timing ECO still routes the whole design again;
+the grade keeps its 2,028 hold buffers; the derivative has no ID faults of
+its own.
 
 Release 1.4
 -----------

@@ -101,10 +101,19 @@ while that one's response is still out, so reads eight cycles apart run at
 the slave's full rate. Line 6 of each ``meta.hex`` in the copy gives P, the
 model's ``NUM_CLASSES``. Besides comparing each response with its expected
 line, the testbench checks every ``ID`` read for ``0x5644``, P and ``0x13``
-(``0x14`` in the 1 GHz grade's copy, where ``eco/id/revision.py`` writes the
-grade's revision into the RTL, the bench, the model and its test) with OKAY, and every write to ``0xFC`` for SLVERR. It prints
+(``0x14`` in the 1 GHz grade's copy and ``0x15`` in the eight-class
+derivative's, where ``eco/id/revision.py`` writes the product's revision
+into the RTL, the bench, the model and its test) with OKAY, and every write
+to ``0xFC`` for SLVERR. It prints
 ``MEASURED id_reads_checked`` and ``MEASURED id_writes_checked`` and fails
 when a count falls short of the case.
+
+The derivative's copy (``make DERIVATIVE=c8 id_src``) has its top level at
+``NUM_CLASSES`` 8 and its cases generated at eight classes, the workload
+with eight different coefficient sets, so every bench run, the stall run
+and the power activity of the derivative exercise all eight classes (run
+35: 16 of 16 bench items, and run 34's sign-off with gate-level simulation,
+coverage and mutants on the copy).
 
 The stall run replays ``workload`` and ``stalls`` on the RTL and on the
 routed netlist of each design, the netlist from three random starting states

@@ -351,3 +351,80 @@ something follows the table.
      - not run
      - --
      - :doc:`015-release-1-4`
+   * - 31 base, grade and derivative routed side by side: the base's router killed for memory
+     - 23a47e7
+     - 4
+     - detailed route (killed)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - :doc:`016-release-1-5`
+   * - 32 grade rebuilt with the hold margin per path class unset; signoff PASS, record equal
+     - 23a47e7
+     - 4
+     - signoff (no --record)
+     - +37.6
+     - 0
+     - +11.7
+     - 0
+     - 0 router
+     - 7,014.4 (final)
+     - :doc:`016-release-1-5`
+   * - 33 derivative sized and placed
+     - 0b82059
+     - 8
+     - placement
+     - +75.6
+     - 0
+     - not run
+     - 0
+     - not run
+     - 7,913.0 (floorplan)
+     - :doc:`016-release-1-5`
+   * - 34 derivative routed, timing ECO per path class, signoff PASS
+     - b96426e
+     - 8
+     - signoff --record
+     - +45.5
+     - 0
+     - +9.4
+     - 0
+     - 0 router
+     - 8,136.1 (final)
+     - :doc:`016-release-1-5`
+   * - 35 derivative bench at eight classes
+     - 0b82059
+     - 8
+     - bench
+     - --
+     - --
+     - not run
+     - --
+     - --
+     - --
+     - :doc:`016-release-1-5`
+   * - 36 CI on a clean clone, empty HOME: exit 0 in 552 s
+     - b96426e
+     - 4, 8
+     - placement (base, grade, derivative)
+     - --
+     - --
+     - not run
+     - 0
+     - not run
+     - --
+     - :doc:`016-release-1-5`
+   * - 37 base rebuilt, check_base PASS
+     - b96426e
+     - 4
+     - base GDS
+     - --
+     - --
+     - --
+     - 0
+     - 0 router
+     - --
+     - :doc:`016-release-1-5`
