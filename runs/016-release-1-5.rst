@@ -1,4 +1,4 @@
-Runs 31 to 37: release 1.5, the eight-class derivative
+Runs 31 to 38: release 1.5, the eight-class derivative
 ======================================================
 
 Release 1.5 adds ``pewter_vd_c8``: release 1.3's function at
@@ -6,7 +6,7 @@ Release 1.5 adds ``pewter_vd_c8``: release 1.3's function at
 ``make DERIVATIVE=c8`` builds the patched copy in ``build/id_c8`` (top-level
 default and bench cases at eight classes, layout revision ``0x15``) and
 lays it out in ``build/flow_c8``; ``flow/derivative_c8.mk`` holds its
-settings. Runs 31 to 37 were made in the project checkout on one machine
+settings. Runs 31 to 38 were made in the project checkout on one machine
 (15 cores, 48 GB). The release run in one fresh clone of the release
 commit, with all four products side by side, has not been made yet.
 
@@ -167,7 +167,7 @@ with ``fe_valid`` and ``fe_sample1[0]`` swapped::
 
     FAIL pin edges, layers and order: 1 difference: west pin 34 is fe_valid in reference, fe_sample1[0]
 
-Runs 35 to 37
+Runs 35 to 38
 -------------
 
 Run 35 ran ``signoff run signoff/pewter_vd_c8.toml --only
@@ -184,6 +184,14 @@ Run 37 rebuilt the base in the project checkout with the flow of b96426e
 layer equal to release 1.1. Its picture, the grade's and the derivative's
 were drawn by ``make figures`` at one scale (0.18 um a pixel) on a
 256-colour palette, 237 to 333 KB each.
+
+Run 38 repeated the remaining products in the project checkout at 7e0d838,
+with the lock beside it. ``signoff run signoff/pewter_vd_c8.toml
+--release``: SIGNOFF PASS, 30 passed, nothing open. ``make LAYOUT=eco
+signoff_layout`` on run 37's base (the patch's routing rounds under the
+slot): SIGNOFF PASS, 31 passed, the eight ID faults caught, the record
+rewritten unchanged, and every own check passed. The grade's own checks on
+run 32's layout passed as well (``check_footprint`` among them).
 
 Open
 ----

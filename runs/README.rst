@@ -428,3 +428,14 @@ something follows the table.
      - 0 router
      - --
      - :doc:`016-release-1-5`
+   * - 38 derivative --release PASS; ECO product rebuilt on run 37's base, signoff PASS, record unchanged
+     - 7e0d838
+     - 8, 4
+     - signoff --release (derivative), signoff --record (ECO)
+     - +45.5, +54.6
+     - 0
+     - +9.4, +8.0
+     - 0
+     - 0 router
+     - --
+     - :doc:`016-release-1-5`
