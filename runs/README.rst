@@ -439,3 +439,14 @@ something follows the table.
      - 0 router
      - --
      - :doc:`016-release-1-5`
+   * - 39 CI with the exact port-register count; fe_valid copies folded by hand on the base's placed database
+     - 4f912e7 and the changed check
+     - 4, 4, 8
+     - placement (base, grade, derivative)
+     - --
+     - --
+     - not run
+     - 0
+     - not run
+     - --
+     - :doc:`017-port-register-count`

@@ -177,8 +177,18 @@ foreach pair $pairs {
 if {$far > 5} {
     miss "[expr {$far - 5}] more port registers beyond $port_register_bound um"
 }
-if {[llength $pairs] < 140} {
-    miss "[llength $pairs] port registers found, expected 149"
+# 79 input port registers (fe_valid in ten copies, s_axi_awaddr and s_axi_araddr bits 1:0 unread) and 70 output
+# port registers (s_axi_bresp[0] and s_axi_rresp[0] constant), the same in every product: a register more or less
+# is a structure lost or added, such as the fe_valid copies folded into one
+set port_register_expected 149
+set valid_copies 0
+foreach pair $pairs {
+    if {[[lindex $pair 0] getName] eq "fe_valid"} {
+        incr valid_copies
+    }
+}
+if {[llength $pairs] != $port_register_expected} {
+    miss "[llength $pairs] port registers found, expected $port_register_expected ($valid_copies on fe_valid, expected 10)"
 }
 dict for {edge distance} $largest {
     set where [expr {[dict exists $worst $edge] ? [dict get $worst $edge] : "none"}]
