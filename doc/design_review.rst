@@ -127,10 +127,13 @@ Findings
      - The loop errors have no defined sign, target or combination of the two
        samples, so a front end can close its loops with the wrong sign.
      - medium
-     - The specification gives all three as sample minus ideal value, on the
-       preliminary target, summed over the pair (halved for gain and
-       baseline), with their shifts and saturation.
-     - Every bench run compares the ``le_`` outputs with the model.
+     - The specification gives gain and baseline as sample minus ideal value
+       (the front end subtracts them) and timing as the Mueller and Müller
+       detector, positive for an early sampling phase (the front end adds
+       it), all on the preliminary target, summed over the pair (halved for
+       gain and baseline), with their shifts and saturation.
+     - Every bench run compares the ``le_`` outputs with the model. No bench
+       run closes a loop on them, so the signs rest on the formulas.
 
 Suspected items
 ---------------

@@ -227,10 +227,10 @@ reset        resets                                   keeps running
 ===========  =======================================  =========================================
 
 The Resets section of the Pewter-VD interface document gives edge by edge what
-each port shows and when it accepts a transfer again. ``DELAY`` is read only
-when ``rst_n`` ends, so a start-up that sets it releases ``aresetn`` first,
-writes ``DELAY``, the targets and the coefficients, and then releases
-``rst_n``. Pairs are accepted from the second ``clk`` edge after the edge
+each port shows and when it accepts a transfer again. ``DELAY`` is taken
+only at the end of ``rst_n``, at the edge that section gives, so a start-up
+that sets it releases ``aresetn`` first, writes ``DELAY``, the targets and
+the coefficients, and then releases ``rst_n``. Pairs are accepted from the second ``clk`` edge after the edge
 that samples ``rst_n`` high. SRAM contents need no initialization, because every
 stage after the delay line holds its reset value until real data reaches it.
 In the four-state reset run no control output was unknown after reset (run 10).

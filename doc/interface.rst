@@ -113,8 +113,10 @@ The minimum reset pulse is 4 cycles of the reset's clock. Each reset acts on
 its own domain alone.
 
 - ``rst_n`` resets the detector: pipelines, path metrics, survivors, fill,
-  traceback counters and ``DELAY`` (taken again at R' + 2). The register
-  file and the AXI port are not affected, and transfers continue.
+  traceback counters and ``DELAY`` (taken at R' + 2: its value in cycle
+  R' + 1, between edges R' + 1 and R' + 2, so a write with U ≤ R' + 1 is
+  taken and one with U ≥ R' + 2 waits for the next ``rst_n``). The
+  register file and the AXI port are not affected, and transfers continue.
 - ``aresetn`` resets the register file and the AXI port. An AXI transfer in
   progress is abandoned, and a write whose register update was due after
   edge R is lost. The detector keeps running, and from edge R + 3 it uses
@@ -217,5 +219,13 @@ at ``aclk`` edge U, a step whose pair was sampled at ``clk`` edge *e* ≥ U + 1
 uses the new value in the stage loaded at its end. With both valids raised
 right after ``aclk`` edge *c* and the slave idle, U = *c* + 8 in ``clk``
 edges. Pairs in flight can therefore see the old preliminary target and the
-new final target, or the reverse. Software that needs one setting for a
-whole sector writes it while ``fe_valid`` is low.
+new final target, or the reverse.
+
+Every pipeline register holds while ``fe_valid`` is low, so a write made in
+a gap still reaches the pairs accepted before it at their later stages.
+Pair *t* uses settings up to step *t* + D + 11 (the final ideal table), so
+when a gap follows a sector's last pair directly, a setting written in the
+gap reaches the sector's last D + 11 pairs. Software that needs one
+setting for a whole sector presents D + 11 further pairs after the previous
+sector's last pair and writes the setting while ``fe_valid`` is low, before
+the sector's first pair.

@@ -45,6 +45,15 @@ Also in this release:
 - The grade was rebuilt with the changed timing ECO and signed off with its
   released record (run 32), and the base again passed ``check_base`` (run
   37).
+- The floorplan check requires exactly 149 port registers, where it
+  accepted any count from 140, so a layout with the ten ``fe_valid`` copies
+  folded into one now fails CI (run 39).
+- Documents corrected, with no change to the design. A positive
+  ``le_timing`` means an early sampling phase, and the front end adds it to
+  its phase (specification, Loop-error unit, and finding R2-4). A setting
+  for a whole sector needs D + 11 pairs after the previous sector before it
+  is written (interface, Configuration during traffic). ``rst_n`` takes the
+  ``DELAY`` value of cycle R' + 1 (interface, Resets).
 
 Open: the release run in one fresh clone with all four products side by
 side has not been made; the timing ECO still routes the whole design again;

@@ -163,14 +163,18 @@ output            value
 ``le_timing``     sat8((*x*\ :sub:`0` ŷ\ :sub:`−1` − *x*\ :sub:`−1` ŷ\ :sub:`0` + *x*\ :sub:`1` ŷ\ :sub:`0` − *x*\ :sub:`0` ŷ\ :sub:`1`) >> 7)
 ================  ===========================================================================================================
 
-sgn is +1, 0 or −1. Every error is the sample minus its ideal value, so a
-positive ``le_baseline`` means the samples sit too high, a positive
-``le_gain`` means they are too large, and a positive ``le_timing`` (the
-Mueller and Müller detector summed over the pair) means the sampling phase is
-late. The front end subtracts each error in its loop. All three use the
-preliminary target and the sum of the pair's two samples, halved for gain and
-baseline. For pair 0, *x*\ :sub:`−1` and ŷ\ :sub:`−1` are 0 and the earlier
-decisions are 0 (the value −1).
+sgn is +1, 0 or −1. The baseline and gain errors are the sample minus its
+ideal value, so a positive ``le_baseline`` means the samples sit too high
+and a positive ``le_gain`` means they are too large. ``le_timing`` is the
+Mueller and Müller detector *x*\ :sub:`k` ŷ\ :sub:`k−1` −
+*x*\ :sub:`k−1` ŷ\ :sub:`k` summed over the pair. For random data its mean
+is negative when the samples are taken late and positive when they are taken
+early, so a positive ``le_timing`` means the sampling phase is early. The
+front end subtracts ``le_baseline`` and ``le_gain`` in their loops and adds
+``le_timing`` to its sampling phase. All three use the preliminary target
+and the sum of the pair's two samples, halved for gain and baseline. For
+pair 0, *x*\ :sub:`−1` and ŷ\ :sub:`−1` are 0 and the earlier decisions
+are 0 (the value −1).
 
 Stage 8 holds the ideal values, the errors and the sum of the four products
 in carry-save form, and stage 9 adds the two rows into the ``le_`` port
@@ -190,9 +194,12 @@ and read in even steps, so the capacity is 512 entries and no macro is read
 and written in one step. The output side keeps the two entries of a read in
 registers and presents them in order, with a one-entry shift when D is odd.
 
-D is taken from the ``DELAY`` register at the clk edge at which the core
-reset ends, clamped to the range 8 to 512. A write to ``DELAY`` during
-traffic has no effect until the next ``rst_n``.
+D is taken from the ``DELAY`` register at ``clk`` edge R' + 2, the last
+edge at which the unit registers load their reset values (R' is the edge
+that samples ``rst_n`` high, and the interface document's Resets section
+gives which write that edge takes). D is clamped to the range 8 to 512. A
+write to ``DELAY`` that misses that edge has no effect until the next
+``rst_n``.
 
 Core configuration
 ------------------
