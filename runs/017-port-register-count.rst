@@ -19,18 +19,48 @@ the final database, outside CI. The check now misses on any count other than
 Run 39
 ------
 
-Run 39 is ``make ci`` in the project checkout with the exact count, on the
-files of 4f912e7 plus the changed check: exit 0 in 547 s (850 MHz products
-547 s, grade 359 s, derivative 387 s). Each product's placed database
-gave::
+Run 39 is ``make ci`` in the project checkout on the files of 9fd9325:
+exit 0 in 547 s (850 MHz products 547 s, grade 359 s, derivative 387 s).
+Each product's placed database gave::
 
     ok   149 port registers within 10.0 um of their pins
 
 The fault was then made on the base's placed database
-(``build/flow/3_place.odb``) with a few OpenROAD database commands, not
-committed: the loads of copies 1 to 9 were moved to copy 0's output, and the
-nine registers and their scan tie cells were removed. On that database the
-check at 4f912e7 passed, and the changed check missed::
+(``build/flow/3_place.odb``) with these OpenROAD database commands, which
+move the loads of copies 1 to 9 to copy 0's output and remove the nine
+registers and their scan tie cells::
+
+    read_db build/flow/3_place.odb
+    set block [ord::get_db_block]
+    set copies {}
+    foreach inst [$block getInsts] {
+        if {[string match u_input.valid_copy*valid_port* [$inst getName]]
+            && [string match SDF* [[$inst getMaster] getName]]} {
+            lappend copies $inst
+        }
+    }
+    set copies [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $copies]
+    set keep_net [[[lindex $copies 0] findITerm QN] getNet]
+    foreach copy [lrange $copies 1 end] {
+        set net [[$copy findITerm QN] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $copy} {
+                $iterm disconnect
+                $iterm connect $keep_net
+            }
+        }
+        set tie_net [[$copy findITerm SI] getNet]
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $net
+        foreach iterm [$tie_net getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $tie_net
+    }
+    write_db 3_place_folded.odb
+
+With ``CHECK_DB`` set to that database, the check at 4f912e7 passed and the
+changed check missed::
 
     at 4f912e7   ok   140 port registers within 10.0 um of their pins
                  check_floorplan: clean
@@ -40,3 +70,11 @@ check at 4f912e7 passed, and the changed check missed::
 Only the placed databases were checked. ``check_floorplan_final`` runs the
 same script on routed databases at sign-off, and no layout was rebuilt for
 this change.
+
+Run 40
+------
+
+Run 40 is CI (``.ci/run``) on a clean clone of e655320 with an empty HOME:
+exit 0 in 528 s (850 MHz products 528 s, grade 363 s, derivative 389 s),
+149 port registers in each placed database. The lock was not judged in
+that clone.

@@ -439,8 +439,19 @@ something follows the table.
      - 0 router
      - --
      - :doc:`016-release-1-5`
-   * - 39 CI with the exact port-register count; fe_valid copies folded by hand on the base's placed database
-     - 4f912e7 and the changed check
+   * - 39 CI with the exact port-register count; fe_valid copies folded in the base's placed database
+     - 9fd9325
+     - 4, 4, 8
+     - placement (base, grade, derivative)
+     - --
+     - --
+     - not run
+     - 0
+     - not run
+     - --
+     - :doc:`017-port-register-count`
+   * - 40 CI on a clean clone, 149 port registers in each product
+     - e655320
      - 4, 4, 8
      - placement (base, grade, derivative)
      - --
